@@ -193,7 +193,9 @@ module mds #(
   logic [31:0]  snap_rd_addr;
   logic [127:0] snap_rd_data;
 
-  mds_regs u_regs (
+  mds_regs #(
+    .LANES (LANES)
+  ) u_regs (
     .ctrl_clk        (ctrl_clk),
     .clk             (clk),
     .ctrl_reset      (ctrl_reset),
@@ -238,7 +240,7 @@ module mds #(
 
   // status assembly
   assign status_sticky = {6'd0, tile_overrun, width_error, unit_sym_error, unit_done_error};
-  assign status_state  = {4'd0, unit_busy, fctx_loading, sched_busy, tile_queued, core_reset, &unit_engine_idle};
+  assign status_state  = {7'd0, unit_busy, fctx_loading, sched_busy, tile_queued, core_reset, &unit_engine_idle};
 
   mds_row_sched u_sched (
     .clk            (clk),

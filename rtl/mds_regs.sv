@@ -1,6 +1,8 @@
 // Register file and core-side strobes
 
-module mds_regs (
+module mds_regs #(
+  parameter int LANES = 8
+) (
   input  logic         ctrl_clk,
   input  logic         clk,
   input  logic         ctrl_reset,

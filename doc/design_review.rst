@@ -1,0 +1,181 @@
+Psephite-MDS design review
+==========================
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each row below gives the failing case, its severity, the fix that
+the plan and the specification now carry, and the bench run, model or flow
+run that covers it. Bench runs are named by their plusargs in design.json.
+A row stays open until its test or run has passed, and the status column
+says which.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 26 18 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - With W = 8, unit 0 starts (4,0) while slot 0 still holds (0,7), which
+       row 1 reads at columns 6 and 7. Publishing the column-0 set waits 1,024
+       cycles, and (4,0) takes 3,584 cycles.
+     - serious
+     - Column-0 sets (W >= 2) and last-row sets are never published.
+     - slot model; bench ``test=worst`` held to 3,200 cycles
+     - open
+   * - 2
+     - With W = 12 the one-slot ring deadlocks: unit 0 cannot publish (0,11)
+       and row 4 never starts.
+     - serious
+     - Legal width from the model and the cycle budget (10); wider tiles are
+       refused with ``STATUS.TILE_ERR``.
+     - slot model at the limit and one past it; bench ``test=edges``
+     - open
+   * - 3
+     - Stacked tiles with W = 4, H = 8: tile t+1 row 0 writes column 1 of the
+       above context before tile t row 7 reads it.
+     - serious
+     - The two-column lag joins the last row of a tile to the first row of
+       the next.
+     - slot model with one above-context bit per column; bench
+       ``test=edges`` (stacked tiles)
+     - open
+   * - 4
+     - Restarting the rotation at each tile leaves units 2 and 3 idle for
+       H = 2, and the interval is at least 1,408 cycles.
+     - serious
+     - The rotation carries across tiles, and every unit can read the
+       snapshot.
+     - bench ``test=workload`` and ``test=edges`` (H = 1, 2, 5)
+     - open
+   * - 5
+     - ``CTRL.CORE_RESET`` reaching the divider stops the control clock or
+       runs it at 800 MHz, and the write that clears the bit can be lost.
+     - serious
+     - Only ``rst_n`` resets the divider and the synchronizer.
+     - bench ``test=core_reset`` (AXI access on the first control edge after)
+     - open
+   * - 6
+     - A core-only reset in mid-traffic loses a handshake on the resetting
+       edge, drops a valid, leaves an engine mid-superblock and can leave a
+       readback unanswered.
+     - serious
+     - Readies and starts fall one cycle before a reset; core-only reset with
+       the engines idle (``STATE.ENGINES_IDLE``); a stray ``eN_done`` is
+       flagged and ignored; readback in reset answers SLVERR.
+     - bench ``test=core_reset``, ``test=rst``, ``test=errors``,
+       ``test=regs``
+     - open
+   * - 7
+     - With ``scan_en`` held at 1 in the flow's SDC, OpenSTA sees no clock
+       behind the clock gates in shift mode, and hold repair misses the shift
+       paths.
+     - serious
+     - The flow's SDC leaves ``scan_en`` free; only the sign-off modes hold it.
+     - sign-off hold slack in mode ``shift``; scan shift simulation through
+       every chain
+     - open
+   * - 8
+     - The installed ``fakeram_256x128`` model ORs each write into the old
+       word: averaging 0x2580 over 0x2A00 stores 0x2F80.
+     - serious
+     - The project's replace-on-write model is named under ``[[macro]]``, and
+       read data is captured on the edge after the read.
+     - every bench run (averaged words with cleared bits); gate-level runs
+     - open
+   * - 9
+     - Counters on the control clock miss a completion pulse on an odd core
+       edge.
+     - serious
+     - Counters and sticky bits live in the core domain, read directly.
+     - bench ``test=regs`` (completions on both control phases)
+     - open
+   * - 10
+     - The slot and snapshot RAMs faced away from their readers, so the slot
+       word reached the average stage a cycle after the working-set word.
+     - serious
+     - Each unit sits between its working-set RAM and its slot, both facing
+       it; snapshot reads are pipelined.
+     - floorplan check (pin sides, orientation); placed timing of the
+       average inputs
+     - open
+   * - 11
+     - Static IR drop with one source point for each 50 um bump was 2.7%.
+     - serious
+     - Sources on the M9 strap segments under each bump; M8 and M9 densest
+       over the RAM columns.
+     - sign-off ``ir`` with those sources
+     - open
+   * - 12
+     - A logic budget of 1,150 ps left out clock to output, setup and skew.
+     - serious
+     - 950 ps flop to flop and 925 ps into an SRAM, stage by stage.
+     - placed timing at SS with scan flops, clock gates, OCV and uncertainty
+     - open
+   * - 13
+     - Cell area and hold buffers were underestimated: about 6,600 um2 of
+       cells and about 6,900 hold buffers on 1,380 SRAM inputs.
+     - minor
+     - Die recomputed from the first synthesis.
+     - first synthesis count and placed cell area
+     - open
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 26 18 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 14
+     - An above-context read of word 5 accepted at cycle 1 is granted ahead
+       of a write to word 5 accepted at cycle 0 that still waits in its port
+       register, and returns the old context.
+     - serious
+     - Requests are granted oldest first across all eight channel registers,
+       so acceptance order at the pins is kept.
+     - bench ``test=actx``
+     - open
+   * - 15
+     - A queued tile waiting for a free unit copies the next frame's context
+       that the host streams meanwhile, or a mixture of both.
+     - serious
+     - ``fctx_ready`` stays low from the tile's acceptance until its copy; a
+       tile's first superblock waits for a load in progress.
+     - bench ``test=fctx``
+     - open
+   * - 16
+     - ``CORE_RESET`` set while a readback waits in the core leaves the AXI
+       read channel without a response until ``rst_n``.
+     - serious
+     - The register block answers an outstanding readback with SLVERR when
+       the core enters reset and ignores a late answer.
+     - bench ``test=regs`` (reset at each cycle of a readback)
+     - open
+   * - 17
+     - A clear strobe from the control domain lasts two core cycles and can
+       erase an event set in its first cycle; a tile command would act twice.
+     - serious
+     - Every strobe is qualified with the divider phase and acts on one core
+       edge.
+     - bench ``test=regs`` (event at each core cycle of a clear)
+     - open
+   * - 18
+     - At W = 11 with 512 two-word updates, superblock (r,1) waits for its
+       slot and takes 3,328 cycles.
+     - serious
+     - Legal width 10.
+     - bench ``test=worst`` at W = 10; ``test=edges`` refuses W = 11
+     - open

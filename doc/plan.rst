@@ -1,0 +1,440 @@
+Psephite-MDS plan
+=================
+
+Psephite-MDS is the superblock-row mode-decision scheduler of the AV1 encoder
+core. Four mode-decision engines outside the block each take every fourth
+superblock row of a tile. For each engine a row context unit keeps a working
+set of 2,048 rate-estimation CDF entries in a 256x128 SRAM, averages it with
+the set that the row above published, streams bit costs to the engine and
+adapts the set with the symbols that the engine returns. The block is one flat
+level, ``mds``, on ASAP7 at 800 MHz under the yield-approved cell list, with
+ten ``fakeram_256x128`` macros. This page is the specification of its
+structure, floorplan and clocking. What the ports and registers do is in
+doc/interface.rst.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 10 46
+
+   * - Unit
+     - Instances
+     - Clock
+     - Contents
+   * - ``mds_row_ctx``
+     - ``u_unit0`` to ``u_unit3``
+     - core
+     - working-set RAM ``u_work_ram`` and its front end, fetch and average,
+       cost lanes, adaptation, publish, engine port registers
+   * - ``mds_slot``
+     - ``u_slot0`` to ``u_slot3``
+     - core
+     - one-slot RAM ``u_slot_ram``, full flag, column tag, two-stage write
+       pipeline from the writer
+   * - ``mds_row_sched``
+     - ``u_sched``
+     - core
+     - tile queue, row and column of each unit, start rule, counters
+   * - ``mds_actx``
+     - ``u_actx``
+     - core
+     - port registers of the four engines, oldest-first arbiter, pending-write
+       front end, RAM ``u_actx_ram``
+   * - ``mds_fctx_load``
+     - ``u_fctx``
+     - core
+     - load stream into the snapshot RAM ``u_snapshot_ram``, snapshot read
+       pipeline
+   * - ``mds_regs``
+     - ``u_regs``
+     - control, core
+     - AXI4-Lite slave, configuration, readback window; in the core domain the
+       core reset and the register strobes
+   * - ``mds_clk_rst``
+     - ``u_clk_rst``
+     - core
+     - divide-by-two clock gate, reset synchronizer
+
+Every cell that the RTL names sits in a wrapper: ``mds_sram_256x128``
+(instance ``u_macro``), ``mds_icg`` (an LVT ``ICGx2``) and ``mds_sync``
+(two flops). Unit ``k`` writes slot ``k`` and reads slot ``k-1 mod 4``, so the
+units form a ring.
+
+Superblock processing
+---------------------
+
+A superblock runs through three phases in its unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 15 15
+
+   * - Phase
+     - RAM accesses
+     - Cycles
+     - First column
+   * - Fetch
+     - 256 reads and 256 writes of the working set, 256 slot reads in
+       parallel (average case)
+     - 512
+     - 256
+   * - Update
+     - 2 accesses for a one-word array, 4 for a two-word array, none for a
+       repeat on the held word
+     - 2,048 at most
+     - 2,048 at most
+   * - Publish
+     - 256 reads, 256 slot writes in parallel
+     - 256
+     - 0
+   * - Total
+     -
+     - 2,816
+     - 2,304
+
+The fetch phase of a first column is a plain copy (snapshot or published
+set), one write a cycle. A superblock of the tile's first row at c > 0 reads
+its own set only. The limit of 3,200 cycles leaves 384 cycles (12%) for
+pipeline fill, phase changes and the context readback, which may take a free
+port cycle.
+
+Costs are computed from each new word on its way to the RAM's write port, so
+the cost stream overlaps the fetch. With ``LANES`` = 8 the cost lanes take a
+word a cycle and never hold the fetch back. With ``LANES`` = 4 they take two
+cycles a word, which the average case already allows (one word every two
+cycles) and which stretches a first-column fetch to 512 cycles, still within
+2,816.
+
+Front end of the working-set RAM
+--------------------------------
+
+The front end follows the single-port front end in the reference document on
+a scrambled single-port RAM (its description section): a write is held pending,
+and a read that meets the pending address returns the pending data. It has
+these registers, and the second protocol model checks exactly them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Register
+     - Role
+   * - ``req``
+     - The RAM input flops. One access a cycle.
+   * - ``pending``
+     - One write. A new write to its address replaces it without using the
+       port. A new write to another address forces its commit through ``req``
+       on the same edge. In a cycle with no other access it drains.
+   * - capture
+     - The RAM output, registered on the edge after the read. Forwarded from
+       ``req`` (a write to the same address in that cycle), else from
+       ``pending`` (same address), else the RAM.
+   * - held word
+     - ``pending`` itself: an update whose word is in ``pending`` takes it
+       there instead of the capture. Consecutive updates to one word therefore
+       run at one a cycle.
+
+Port priority at each edge is: a forced commit, a context readback, the unit's
+own read, an idle drain.
+
+Update pipeline
+~~~~~~~~~~~~~~~
+
+Each symbol becomes one word operation, or two when its array spans two
+words. Of two, the word that holds the pad goes first, so that the rate of
+the other word is decoded from the counter a cycle ahead. All eight entries of
+a word adapt in parallel in one cycle. The loop from ``pending`` through the
+adaptation back into ``pending`` is the one single-cycle loop of the unit.
+Its rate comes from a register that is loaded, beside the word, with the rate
+of the incremented counter.
+
+Slot protocol and scheduling
+----------------------------
+
+Slot ``k`` holds one set with its column tag. Unit ``k`` publishes (r, c) into
+it after the superblock, waiting while the slot is full. Unit ``k+1`` releases
+the slot after its fetch unless the next column of its row reads the same set,
+which happens only at c = W-2. Two sets are never published: those of a
+tile's last row, and those of column 0 for W of 2 or more (row r+1 starts at
+column 0 from (r, 1)). Publishing the column-0 set would hold the slot behind
+the row-end set (r, W-1), which the row below reads twice, and stretch a
+row's first superblock by about 1,000 cycles.
+
+The row scheduler starts (r, c) once its unit is idle and, for r > 0, slot
+``k-1`` holds (r-1, min(c+1, W-1)). For r = 0 it waits until the previous row
+(the last row of the previous tile) has finished column min(c+1, W'-1). The
+same rule thus keeps every row two columns behind the row above, across tile
+boundaries too, and a new tile never overwrites above context that the
+previous tile's last rows still read. A tile's first superblock also waits
+for a frame-context load in progress, and a load that has not started waits
+until the queued tile has copied the snapshot.
+
+Throughput for each width
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let T be a unit's superblock time. Row r+4 runs on the unit of row r. It
+starts when row r has finished, after W T, and not before row r+3, which
+started 2T after row r+2, and so on, allows: 8T after row r started. The
+block's interval between superblocks is therefore
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Width
+     - Interval
+     - With T = 2,816 (512 two-word updates)
+   * - W >= 8
+     - T / 4
+     - 704 cycles
+   * - W < 8
+     - 2T / W
+     - 1,408 cycles at W = 4
+
+With engines that answer at once, T is 2,816 cycles or less, and W of 8 or
+more meets the block's target of 800 cycles. An 8K frame of 120 columns is
+coded as twelve tiles of 10 columns.
+
+Legal width
+~~~~~~~~~~~
+
+The one-slot ring bounds the width. Unit ``k`` must finish row r before it
+starts row r+4, and each slot lets its writer run at most about three columns
+ahead of its reader, so the ring holds about twelve columns of lead. At
+W = 12, unit 3 stops after (3, 2), unit 2 after (2, 5), unit 1 after (1, 8),
+and unit 0 cannot publish (0, 11), so row 4 never starts. The first protocol
+model confirms the deadlock-free limit.
+
+The cycle budget sets a tighter limit. At W = 11 with 512 two-word updates,
+slot waits set the row spacing to 7,936 cycles. Superblock (r, 1) is then
+ready to publish while its slot still holds (r-4, 10), which row r-3 needs for
+its column 10, and its publish ends 3,328 cycles after its start, over the
+3,200-cycle limit. At W = 10 these figures give no publish wait. The legal
+width is therefore 1 to 10, and the scheduler refuses a wider tile.
+
+Above-context store
+-------------------
+
+The store takes one request a cycle from eight one-entry channel registers
+(a read and a write channel for each engine), oldest first by an age matrix,
+so requests to one word are served in the order of their acceptance at the
+pins. It uses the same pending-write front end as the working sets, so a read
+granted after a write returns the written data.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 12 34
+
+   * - Clock
+     - Source
+     - Period
+     - Uncertainty, hold and setup
+   * - ``core_clk``
+     - port ``clk``, mode ``func``
+     - 1.25 ns
+     - 8 ps, 40 ps
+   * - ``ctrl_clk``
+     - generated at the output of ``u_clk_rst/u_icg``, divided by two, mode
+       ``func``
+     - 2.5 ns
+     - 8 ps, 80 ps
+   * - ``scan_clk``
+     - port ``clk``, mode ``shift``
+     - 10 ns
+     - 8 ps, 40 ps
+
+The control clock is the core clock gated every other cycle, so both share
+one tree and are timed together. Its high pulse is 625 ps wide. The output
+``ctrl_phase`` comes from a flop with the same value as the divider's enable.
+
+``rst_n`` passes a two-flop synchronizer. Its output, the reset request, feeds
+two more flops for the control domain, so the control logic is reset two core
+cycles after the request. While the control reset is asserted the divider
+holds the gate open. The core reset is made in the core-domain part of
+``u_regs`` from the reset request or ``CTRL.CORE_RESET``, one cycle after its
+early copy. The port flops of each domain are reset by the early copy or the
+reset, so they fall one cycle before the logic's reset and rise after it.
+``CTRL.CORE_RESET`` never reaches ``u_clk_rst``.
+
+A register strobe is held in a control flop for one control cycle. A core
+flop registers it together with the inverted divider enable, which is low
+only in the first core cycle of a control cycle, so the strobe lasts exactly
+one core cycle and its consumer acts on exactly one edge.
+
+The modes are ``func`` (``scan_en`` held at 0) and ``shift`` (``scan_en``
+held at 1). Capture uses the functional clocks and is timed as ``func``. The
+flow's own SDC leaves ``scan_en`` free, so placement and repair see the shift
+paths too, because OpenSTA passes no edge through a clock gate whose test
+enable is held at 1. Only the sign-off modes hold it by case analysis.
+
+Timing budgets
+--------------
+
+Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - Flop to flop
+     - Into an SRAM
+   * - Period
+     - 1,250 ps
+     - 1,250 ps
+   * - Setup uncertainty
+     - 40 ps
+     - 40 ps
+   * - Skew allowance
+     - 80 ps
+     - 80 ps
+   * - Clock to output of a scan flop, derated
+     - 70 ps
+     - 70 ps
+   * - Setup of the capturing flop or SRAM (SRAM derated by 10%)
+     - 30 ps
+     - 55 ps
+   * - 5% late derate on the remaining logic and wire
+     - 80 ps
+     - 80 ps
+   * - Left for logic and wire
+     - about 950 ps
+     - about 925 ps
+
+A path launched by an SRAM starts with its 218 ps clock to output, 240 ps
+with the 10% derate, so every SRAM output goes straight into a flop. The
+128-bit paths are staged as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Path
+     - Stages
+   * - Working set and slot read
+     - ``req`` flops at the RAM; RAM; capture flops with forwarding
+   * - Average
+     - capture to the average register: a three-input add on 17 bits for
+       each entry
+   * - Write back
+     - average register into ``pending``, then ``req``
+   * - Cost lanes
+     - difference and leading-one detection; normalize and round; table and
+       shift; then the output skid and the port flops
+   * - Adaptation
+     - ``pending`` (or the capture) through the shifters and adders into
+       ``pending``: one cycle
+   * - Publish write
+     - RAM, capture, the writer's output flops, two register stages in the
+       slot, the slot RAM. P1 and P3 cross the die on this path.
+   * - Snapshot copy
+     - request flop in ``u_fctx``, RAM, capture, output flop, unit
+
+Every engine, frame-context and AXI port has a flop at the pin.
+
+Floorplan
+---------
+
+The die follows from 53% starting utilization. The first plan took about
+6,600 um2 of cells (some 7,500 flops, most of them scan flops of 0.36 um2)
+and 14,045 um2 of macros (ten macros of 16.72 um by 84 um), which gives
+about 39,000 um2, a die of about 198 um square. The floorplan scripts derive
+every coordinate from the die that the first synthesis gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Band, west to east
+     - Width
+     - Contents
+   * - West RAMs
+     - 17 um
+     - W0 (south) and W1 (north) at the edge, pins facing east
+   * - West logic
+     - 42 um
+     - unit 0 (south), unit 1 (north)
+   * - West slots
+     - 17 um
+     - P3 (south) and P0 (north), pins facing west
+   * - Centre
+     - 46 um
+     - A (south) and S (north), shared units, channels of at least 12 um
+       beside each pin edge
+   * - East slots
+     - 17 um
+     - P2 (south) and P1 (north), pins facing east
+   * - East logic
+     - 42 um
+     - unit 3 (south), unit 2 (north)
+   * - East RAMs
+     - 17 um
+     - W3 (south) and W2 (north) at the edge, pins facing west
+
+Each unit sits between its working-set RAM and the slot of the row above,
+with both pin edges facing it, so both words reach the average stage in the
+same cycle. Each column holds two macros of 84 um, with a band of about 14 um
+between the south and north rows. Engine pins are on M4 and M6 along the west
+and east edges, engine 0 and 3 in the south half and engines 1 and 2 in the
+north half, and cross the RAM columns on M6, which the macros leave free. The
+north edge takes the frame-context stream, AXI4-Lite, clock, reset and scan,
+with the clock pin at its centre. Soft blockages keep the placer out of gaps
+narrower than 5 um, and the rows beside the macro pin edges leave room for
+hold buffers.
+
+Power
+-----
+
+Standard cells use M1 and M2 rails, with straps on M5 and M6 and the main
+grid on M8 and M9. Signals use M1 to M7. The macros' M4 pins join a macro grid
+on M5. The chip feeds the block's M9 straps from bumps of 16 um on a 50 um
+pitch for each rail, and the IR analysis takes as its sources the M9 strap
+segments under each bump. Static drop is held to 2% of the supply on each
+rail, with 4 mW for each SRAM. This 2% is the block's share, from its M9
+straps down to the cells. The chip's drop from its supply to the bumps adds to
+it and is the chip's own budget. A bump point alone gave 2.7% at this power
+density (about 1.6 W/mm2, and 2.4 W/mm2 over the RAM columns), so the M8 and
+M9 straps are densest over the RAM columns.
+
+Scan
+----
+
+Full scan with synchronous reset and clock gating. Flops are swapped to
+``SDFH`` after floorplan (the chains invert, because ``SDFH`` has only an
+inverted output), and eight chains of balanced length are stitched by
+location after global placement, from ``scan_in[i]`` to ``scan_out[i]``.
+Clock gates are inferred in synthesis on ``ICGx*`` RVT or LVT cells, with
+their test enable on ``scan_en``. In shift mode the divider's gate is held
+open by ``scan_en``, so both domains shift on the scan clock.
+
+Known risks
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Risk
+     - Plan
+   * - The held-word loop must close in one cycle at SS
+     - Eight entries adapt in parallel, and the rate comes from a register
+       loaded a cycle ahead.
+   * - The P1 and P3 writes cross the die
+     - Two register stages on the write side; the slot read stays beside its
+       reader.
+   * - The one-slot ring deadlocks on wide tiles
+     - The legal width comes from the model and the cycle budget, and the
+       scheduler enforces it.
+   * - Hold on 1,380 SRAM inputs, about five buffers each, with the small
+       hold cells banned
+     - Room for hold buffers beside the macro pins.
+   * - Insertion delay through the macro channels
+     - Tree from the die centre, clock wires on M5 to M7, SRAM clock pins on
+       the register tree.
+   * - IR drop at about 1.6 W/mm2
+     - Dense M8 and M9 straps over the RAM columns, sources under the bumps.
