@@ -129,8 +129,10 @@ these registers, and the second protocol model checks exactly them.
        on the same edge. In a cycle with no other access it drains.
    * - capture
      - The RAM output, registered on the edge after the read. Forwarded from
-       ``req`` (a write to the same address in that cycle), else from
-       ``pending`` (same address), else the RAM.
+       ``pending`` (same address), else from ``req`` (a write to the same
+       address in that cycle), else the RAM. ``pending`` comes first because
+       it always holds the newer copy: ``req`` only ever takes an older value
+       from ``pending``.
    * - held word
      - ``pending`` itself: an update whose word is in ``pending`` takes it
        there instead of the capture. Consecutive updates to one word therefore
@@ -138,6 +140,15 @@ these registers, and the second protocol model checks exactly them.
 
 Port priority at each edge is: a forced commit, a context readback, the unit's
 own read, an idle drain.
+
+The second protocol model found that the opposite forwarding order loses an
+update. With updates A, A, B, A and a gap in the symbol stream, the idle drain
+puts the first result of A into ``req`` on the edge where the second A
+coalesces in ``pending``. The fourth update's read is then captured from
+``req``, one update behind, and ``pending`` has moved on to B before the
+update adapts. Taking ``pending`` first closes the hole without extra logic.
+The model also shows that each of the three forwarding sources and the rule
+that a read never issues on a commit edge is needed.
 
 Update pipeline
 ~~~~~~~~~~~~~~~
@@ -205,7 +216,12 @@ starts row r+4, and each slot lets its writer run at most about three columns
 ahead of its reader, so the ring holds about twelve columns of lead. At
 W = 12, unit 3 stops after (3, 2), unit 2 after (2, 5), unit 1 after (1, 8),
 and unit 0 cannot publish (0, 11), so row 4 never starts. The first protocol
-model confirms the deadlock-free limit.
+model (``make model``) confirms the deadlock-free limit. It runs every width
+from 1 to 12 with back-to-back tiles of 1 to 5 rows. Widths 1 to 11 pass. At
+12 it finds exactly the deadlock above, which needs a tile of at least five
+rows, because a tile's last row never publishes. The model also shows that
+the full flag alone orders the slot reads, so the column tag serves as a
+check in the RTL rather than as a start condition.
 
 The cycle budget sets a tighter limit. At W = 11 with 512 two-word updates,
 slot waits set the row spacing to 7,936 cycles. Superblock (r, 1) is then
