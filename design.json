@@ -16,7 +16,32 @@
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 1.25, "target_ns": 1.25}],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "bench": null,
+  "bench": {
+    "top": "mds_tb",
+    "files": [
+      "tb/mds_ref_model.sv",
+      "tb/mds_tb_if.sv",
+      "tb/mds_bench_pkg.sv",
+      "tb/mds_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 4,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=worst",
+      "+test=edges",
+      "+test=rst",
+      "+test=core_reset",
+      "+test=backpressure",
+      "+test=actx",
+      "+test=regs",
+      "+test=errors",
+      "+test=fctx",
+      "+test=pipeline"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "tb/mds_ref_model.sv",
   "macros": ["fakeram_256x128"],
