@@ -57,12 +57,17 @@ takes its reset. The divider starts when the reset ends.
 
 Every ready and ``valid`` output of the block falls, and every ``eN_start`` is
 held low, from one cycle before the reset takes effect in the logic behind the
-port until that logic has left reset. No handshake therefore completes on an
+port until that logic has left reset. Counting the first ``clk`` edge that
+samples ``rst_n`` low as edge 1, the ports are quiet from edge 6 at the latest,
+and ``ctrl_phase`` is high from edge 8 at the latest. No handshake therefore completes on an
 edge that resets its register. A transfer that you present in the first cycle
 after ``rst_n`` rises waits, with its valid held, until the port's ready rises,
 and is then taken normally. RAM contents are not cleared. The working sets are
 rebuilt from the snapshot at every tile start, so no read returns old context
-unless you read back a unit before its first tile.
+unless you read back a unit before its first tile, which returns an undefined
+word. The first row after a reset goes to unit 0. An above-context write
+accepted in the last cycles before a reset takes effect may or may not reach
+the RAM, so treat those words as unknown.
 
 Core-only reset (``CTRL.CORE_RESET``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -79,7 +84,8 @@ shows (no superblock started and not yet answered by ``eN_done``). As with
 ``rst_n``, every core port's ready and valid falls, and every ``eN_start`` is
 held low, one cycle before the reset takes effect, and stays low until the
 logic has left reset. ``fctx_ready`` and the above-context readies behave the
-same way.
+same way. A core-only reset in the middle of a frame-context load leaves the
+snapshot partly new: load a whole context again before the next tile.
 
 A context readback that is outstanding when ``CORE_RESET`` is set, or that is
 requested while the core is in reset, is answered with SLVERR. A late answer
@@ -152,7 +158,9 @@ next superblock. The next ``eN_start`` comes when the row scheduler starts the
 unit again.
 
 ``eN_done`` may come at any time after ``eN_start``, also before the cost
-stream has ended. A superblock may have no symbols. An ``eN_done`` with no
+stream has ended. A ``eN_done`` sampled at the edge that ends the ``eN_start``
+cycle, or earlier, does not answer that start. ``eN_sym_ready`` is low in the
+``eN_start`` cycle and falls in the cycle after ``eN_done`` is sampled. A superblock may have no symbols. An ``eN_done`` with no
 outstanding ``eN_start`` (none since the previous ``eN_done``, or none since
 reset) sets ``STATUS.DONE_ERR[N]`` and is otherwise ignored. The engine must not
 present a symbol for a superblock before its ``eN_start`` or after its
@@ -249,9 +257,10 @@ working set and streams its costs.
    * - r > 0, c = 0
      - Copy of the published set (r-1, min(1, W-1)).
    * - r > 0, c > 0
-     - For each value entry (own bit 15 = 0): ``(3 * own + published + 2) >> 2``,
-       with bit 15 = 0. For each pad (own bit 15 = 1): the own entry,
-       unchanged.
+     - For each value entry (own bit 15 = 0): ``(3 * own + published + 2) >> 2``
+       on bits 14:0 of both entries, with bit 15 = 0. For each pad (own bit
+       15 = 1): the own entry, unchanged. The own entry's bit 15 decides, so
+       own and published sets must share one layout.
 
 Adaptation
 ~~~~~~~~~~
@@ -300,8 +309,10 @@ with W = 0, W > 10 or H = 0 is refused: it sets ``STATUS.TILE_ERR`` and starts
 nothing. Widths of 12 and more deadlock the slot ring, and a width of 11 lets
 a superblock of 512 updates take over 3,200 cycles. The plan derives both.
 
-The scheduler holds the active tile and one queued tile. The queued tile
-becomes active when the active tile's last row starts its first superblock. A
+The scheduler holds the active tile and one queued tile. A ``TILE`` write with
+no active tile makes that tile active at once, so ``STATE.TILE_QUEUED`` stays
+0. The queued tile becomes active when the active tile's last row starts its
+first superblock. A
 ``TILE`` write while a tile is queued sets ``STATUS.TILE_OVERRUN`` and is
 ignored. Write the next tile while ``STATE.TILE_QUEUED`` is 0.
 
@@ -352,9 +363,11 @@ Registers
 ---------
 
 The AXI4-Lite port has 12-bit byte addresses and 32-bit data, and runs on the
-control clock. Writes take all 32 bits (``axi_wstrb`` is ignored). A write
-answers OKAY. A read answers OKAY, except as stated for the readback window.
-Reads of unmapped addresses return 0, and writes to them are ignored.
+control clock. Its outputs change only at control edges. Writes take all 32
+bits (``axi_wstrb`` is ignored). A write answers OKAY. A read answers OKAY,
+except as stated for the readback window. Reads of unmapped addresses,
+reserved bits and write-only registers return 0, and writes to unmapped
+addresses are ignored. Every register resets to 0 but ``ID``.
 
 .. list-table::
    :header-rows: 1
@@ -404,8 +417,9 @@ Reads of unmapped addresses return 0, and writes to them are ignored.
      - ``SB_CYCLES0`` to ``3``
      - RO
      - 15:0 the most ``clk`` cycles that unit ``k`` took for one superblock
-       since the last clear, from its ``eN_start`` to the end of its
-       publish (or of its last update where it publishes nothing).
+       since the last clear, from the edge that raises its ``eN_start`` to
+       the end of its publish (or of its last update where it publishes
+       nothing). A superblock that ends on the clear's edge is kept.
    * - 0x040
      - ``CTX_ADDR``
      - RW
