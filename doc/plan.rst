@@ -139,22 +139,32 @@ these registers, and the second protocol model checks exactly them.
        run at one a cycle.
 
 Port priority at each edge is: a forced commit, a context readback, the unit's
-own read, an idle drain.
+own read, an idle drain. The drain waits for a cycle with no write arriving
+and no word operation in flight, so ``pending`` and ``req`` never hold two
+copies of one word.
 
-The second protocol model found that the opposite forwarding order loses an
-update. With updates A, A, B, A and a gap in the symbol stream, the idle drain
-puts the first result of A into ``req`` on the edge where the second A
-coalesces in ``pending``. The fourth update's read is then captured from
-``req``, one update behind, and ``pending`` has moved on to B before the
-update adapts. Taking ``pending`` first closes the hole without extra logic.
-The model also shows that each of the three forwarding sources and the rule
-that a read never issues on a commit edge is needed.
+The second protocol model (``make model``) steps exactly these registers
+cycle by cycle, with three words of 2-bit values, the read skip and the early
+bypass decision below, and context readbacks at most once in ten cycles. It
+checks every adaptation input and every readback against a sequential
+reference and finds no fault. Its first version, written before the RTL,
+found that forwarding from ``req`` ahead of ``pending`` loses an update when
+the drain fires on an edge at which ``pending`` coalesces (updates A, A, B, A
+with a gap in the symbol stream). The RTL takes ``pending`` first and never
+drains on a write edge, and the model's fault runs show that each forwarding
+source, the held-word bypass, the drain rule and the read skip's condition
+are needed. The model leaves out the fetch and publish phases, the cost
+stream, resets and two-word arrays, whose two operations it covers as any
+two addresses.
 
 Update pipeline
 ~~~~~~~~~~~~~~~
 
 Each symbol becomes one word operation, or two when its array spans two
-words. Of two, the word that holds the pad goes first, so that the rate of
+words. An operation on the same word as the operation issued just before it
+skips the RAM read and takes the held word. The bypass into the adapt stage
+is decided a cycle early, from the operation entering the stage and the one
+leaving it, which keeps the address compare out of the loop. Of two, the word that holds the pad goes first, so that the rate of
 the other word is decoded from the counter a cycle ahead. All eight entries of
 a word adapt in parallel in one cycle. The loop from ``pending`` through the
 adaptation back into ``pending`` is the one single-cycle loop of the unit.

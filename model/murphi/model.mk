@@ -4,6 +4,9 @@ MODEL_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 MODEL_OUT := build/model
 MODEL_CC := cc -O2 -mcx16
 
+# Remove a half-made file, since a failed grep after sed leaves one behind
+.DELETE_ON_ERROR:
+
 # Runs of the slot ring
 # Tiles of 12 columns deadlock, so that run must fail with a deadlock.
 MODEL_LEGAL := 1 2 3 4 5 6 7 8 9 10 11
@@ -11,15 +14,24 @@ MODEL_WIDE := 12
 MODEL_RINGS := $(MODEL_LEGAL:%=slot_ring_w%) slot_ring_w$(MODEL_WIDE)
 
 # Runs expected to fail
-# update_pipe_req_first gives the commit in req priority over the pending
-# write in the capture mux, which returns a stale word.
+# Each fault run of the update pipeline turns off the switches listed for it
+# and must then return a stale word. req_first forwards from req ahead of
+# pending, which shows only once the drain may also fire on a coalescing edge.
 MODEL_DEADLOCK_RUN := slot_ring_w$(MODEL_WIDE)
-MODEL_STALE_RUN := update_pipe_req_first
 MODEL_DEADLOCK_LOG := $(MODEL_OUT)/$(MODEL_DEADLOCK_RUN).log
-MODEL_STALE_LOG := $(MODEL_OUT)/$(MODEL_STALE_RUN).log
+MODEL_FAULTS := req_first skip_unheld busy_drain no_bypass pending_bypass \
+  no_pending_forward no_request_forward
+MODEL_OFF_req_first := PENDING_FIRST DRAIN_WAITS_FOR_WRITE
+MODEL_OFF_skip_unheld := SKIP_NEEDS_HELD
+MODEL_OFF_busy_drain := DRAIN_WAITS_FOR_OPS
+MODEL_OFF_no_bypass := HELD_BYPASS
+MODEL_OFF_pending_bypass := BYPASS_FROM_ADAPT
+MODEL_OFF_no_pending_forward := FORWARD_PENDING
+MODEL_OFF_no_request_forward := FORWARD_REQUEST
+MODEL_STALE_RUNS := $(MODEL_FAULTS:%=update_pipe_%)
 
 MODEL_CLEAN := $(MODEL_LEGAL:%=slot_ring_w%) update_pipe
-MODEL_RUNS := $(MODEL_CLEAN) $(MODEL_DEADLOCK_RUN) $(MODEL_STALE_RUN)
+MODEL_RUNS := $(MODEL_CLEAN) $(MODEL_DEADLOCK_RUN) $(MODEL_STALE_RUNS)
 
 .PHONY: model
 model: $(MODEL_RUNS:%=$(MODEL_OUT)/%)
@@ -39,13 +51,15 @@ model: $(MODEL_RUNS:%=$(MODEL_OUT)/%)
 	@grep -qx '[[:space:]]*deadlock' $(MODEL_DEADLOCK_LOG) || \
 	  { echo "model: $(MODEL_DEADLOCK_RUN) failed otherwise"; exit 1; }
 	@echo "model: deadlock found, trace in $(MODEL_DEADLOCK_LOG)"
-	@echo "model: checking $(MODEL_STALE_RUN), which must read a stale word"
-	@if $(MODEL_OUT)/$(MODEL_STALE_RUN) > $(MODEL_STALE_LOG) 2>&1; then \
-	  echo "model: $(MODEL_STALE_RUN) found no stale word"; exit 1; \
-	fi
-	@grep -q 'adapt input is stale' $(MODEL_STALE_LOG) || \
-	  { echo "model: $(MODEL_STALE_RUN) failed otherwise"; exit 1; }
-	@echo "model: stale word found, trace in $(MODEL_STALE_LOG)"
+	@for run in $(MODEL_STALE_RUNS); do \
+	  echo "model: checking $$run, which must return a stale word"; \
+	  if $(MODEL_OUT)/$$run > $(MODEL_OUT)/$$run.log 2>&1; then \
+	    echo "model: $$run found no stale word"; exit 1; \
+	  fi; \
+	  grep -q 'Assertion failed: .*stale' $(MODEL_OUT)/$$run.log || \
+	    { echo "model: $$run failed otherwise"; exit 1; }; \
+	  echo "model: stale word found, trace in $(MODEL_OUT)/$$run.log"; \
+	done
 	@echo "model: all runs as expected"
 
 $(MODEL_OUT):
@@ -57,10 +71,15 @@ $(MODEL_RINGS:%=$(MODEL_OUT)/%.m): $(MODEL_OUT)/slot_ring_w%.m: \
 	sed 's/^  WIDTH : [0-9]*;/  WIDTH : $*;/' $< > $@
 	grep -q '^  WIDTH : $*;' $@
 
-# Give req priority in the capture mux
-$(MODEL_OUT)/$(MODEL_STALE_RUN).m: $(MODEL_DIR)/update_pipe.m | $(MODEL_OUT)
-	sed 's/^  PENDING_FIRST : true;/  PENDING_FIRST : false;/' $< > $@
-	grep -q '^  PENDING_FIRST : false;' $@
+# Turn off the switches of each fault run
+MODEL_SWITCH_OFF = $(foreach switch,$(MODEL_OFF_$*), \
+  -e 's/^  $(switch) : true;/  $(switch) : false;/')
+MODEL_SWITCH_CHECK = $(foreach switch,$(MODEL_OFF_$*), \
+  grep -q '^  $(switch) : false;' $@ &&) true
+$(MODEL_STALE_RUNS:%=$(MODEL_OUT)/%.m): $(MODEL_OUT)/update_pipe_%.m: \
+    $(MODEL_DIR)/update_pipe.m | $(MODEL_OUT)
+	sed $(MODEL_SWITCH_OFF) $< > $@
+	$(MODEL_SWITCH_CHECK)
 
 $(MODEL_OUT)/update_pipe.m: $(MODEL_DIR)/update_pipe.m | $(MODEL_OUT)
 	cp $< $@
@@ -71,10 +90,10 @@ MODEL_THREADS = 4
 MODEL_TRACE = diff
 MODEL_DEADLOCK = stuck
 $(MODEL_OUT)/update_pipe.c: MODEL_DEADLOCK = off
-$(MODEL_OUT)/$(MODEL_STALE_RUN).c: MODEL_DEADLOCK = off
-$(MODEL_OUT)/$(MODEL_DEADLOCK_RUN).c $(MODEL_OUT)/$(MODEL_STALE_RUN).c: \
+$(MODEL_STALE_RUNS:%=$(MODEL_OUT)/%.c): MODEL_DEADLOCK = off
+$(MODEL_OUT)/$(MODEL_DEADLOCK_RUN).c $(MODEL_STALE_RUNS:%=$(MODEL_OUT)/%.c): \
     MODEL_THREADS = 1
-$(MODEL_OUT)/$(MODEL_DEADLOCK_RUN).c $(MODEL_OUT)/$(MODEL_STALE_RUN).c: \
+$(MODEL_OUT)/$(MODEL_DEADLOCK_RUN).c $(MODEL_STALE_RUNS:%=$(MODEL_OUT)/%.c): \
     MODEL_TRACE = full
 
 $(MODEL_RUNS:%=$(MODEL_OUT)/%.c): $(MODEL_OUT)/%.c: $(MODEL_OUT)/%.m
