@@ -33,7 +33,7 @@ First review
      - With W = 12 the one-slot ring deadlocks: unit 0 cannot publish (0,11)
        and row 4 never starts.
      - serious
-     - Legal width from the model and the cycle budget (10); wider tiles are
+     - Legal width from the model and the cycle budget (8); wider tiles are
        refused with ``STATUS.TILE_ERR``.
      - slot model at the limit and one past it; bench ``test=edges``
      - open
@@ -176,6 +176,8 @@ Second review
      - At W = 11 with 512 two-word updates, superblock (r,1) waits for its
        slot and takes 3,328 cycles.
      - serious
-     - Legal width 10.
-     - bench ``test=worst`` at W = 10; ``test=edges`` refuses W = 11
+     - Legal width 8. The suggested limit of 10 does not hold: from idle, a
+       tile 10 wide and 5 high took 6,422 cycles for one superblock and a
+       tile 9 wide 3,590 (bench ``test=worst``), while 8 took 2,831.
+     - bench ``test=worst`` at W = 8, H = 5; ``test=edges`` refuses 9 and 11
      - open

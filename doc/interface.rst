@@ -304,10 +304,11 @@ A row therefore runs at least two columns behind the row above, also across a
 tile boundary, so a new tile never writes an above context that the previous
 tile's last rows still read.
 
-The legal width is 1 to 10 and the legal height 1 to 255. A ``TILE`` write
-with W = 0, W > 10 or H = 0 is refused: it sets ``STATUS.TILE_ERR`` and starts
-nothing. Widths of 12 and more deadlock the slot ring, and a width of 11 lets
-a superblock of 512 updates take over 3,200 cycles. The plan derives both.
+The legal width is 1 to 8 and the legal height 1 to 255. A ``TILE`` write
+with W = 0, W > 8 or H = 0 is refused: it sets ``STATUS.TILE_ERR`` and starts
+nothing. Widths of 12 and more deadlock the slot ring, and widths of 9 to 11
+make a unit wait for its slot, so that a superblock of 512 updates takes over
+3,200 cycles. The plan derives both.
 
 The scheduler holds the active tile and one queued tile. A ``TILE`` write with
 no active tile makes that tile active at once, so ``STATE.TILE_QUEUED`` stays
@@ -475,6 +476,6 @@ Throughput
 ----------
 
 With engines that answer at once, a unit finishes a superblock of 512 updates
-within 3,200 cycles, and with tiles 8 to 10 columns wide the block finishes a
+within 3,200 cycles, and with tiles 8 columns wide the block finishes a
 superblock every 800 cycles or less on average. Below 8 columns the two-column
 lag leaves units idle. The plan gives the figures for each width.

@@ -214,9 +214,11 @@ block's interval between superblocks is therefore
      - 2T / W
      - 1,408 cycles at W = 4
 
-With engines that answer at once, T is 2,816 cycles or less, and W of 8 or
-more meets the block's target of 800 cycles. An 8K frame of 120 columns is
-coded as twelve tiles of 10 columns.
+With engines that answer at once, T is 2,816 cycles or less, and W = 8 meets
+the block's target of 800 cycles. At W = 7 the interval is 2T / 7, 805 cycles
+for 512 two-word updates in every superblock, so narrower tiles meet the
+target only with lighter superblocks. An 8K frame of 120 columns is coded as
+fifteen tiles of 8 columns.
 
 Legal width
 ~~~~~~~~~~~
@@ -233,12 +235,35 @@ rows, because a tile's last row never publishes. The model also shows that
 the full flag alone orders the slot reads, so the column tag serves as a
 check in the RTL rather than as a start condition.
 
-The cycle budget sets a tighter limit. At W = 11 with 512 two-word updates,
-slot waits set the row spacing to 7,936 cycles. Superblock (r, 1) is then
-ready to publish while its slot still holds (r-4, 10), which row r-3 needs for
-its column 10, and its publish ends 3,328 cycles after its start, over the
-3,200-cycle limit. At W = 10 these figures give no publish wait. The legal
-width is therefore 1 to 10, and the scheduler refuses a wider tile.
+The cycle budget sets a tighter limit. For W > 8 the rows settle W/4 columns
+apart, more than the two-column lag, and a unit that has finished a
+superblock must wait until the row below has read the set in its slot. The
+wait counts against the superblock. The second review worked this through for
+W = 11: superblock (r, 1) is ready to publish while its slot still holds
+(r-4, 10), which row r-3 needs for its column 10, and it takes 3,328 cycles.
+It expected no wait at W = 10 in the steady state. The bench showed that the
+start of a tile from idle is worse: the first four rows start two columns
+apart, row 4 waits until row 0 has finished, and the rows above it wait for
+their slots. With 512 two-word updates in every superblock of a 5-row tile,
+the longest superblock took these cycles (bench run ``test=worst``, build
+``LANES`` = 4, record runs/bench_width_limit.rst):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Width
+     - Longest superblock
+   * - 8
+     - 2,831
+   * - 9
+     - 3,590
+   * - 10
+     - 6,422
+
+At W = 8 the rows settle exactly two columns apart, which is the lag that the
+start rule keeps anyway, so no unit ever waits for its slot. The legal width
+is therefore 1 to 8, and the scheduler refuses a wider tile.
 
 Above-context store
 -------------------
@@ -453,8 +478,9 @@ Known risks
    * - The P1 and P3 writes cross the die
      - Two register stages on the write side; the slot read stays beside its
        reader.
-   * - The one-slot ring deadlocks on wide tiles
-     - The legal width comes from the model and the cycle budget, and the
+   * - The one-slot ring deadlocks on wide tiles, and stalls units from 9
+       columns up
+     - The legal width, 8, comes from the model and the bench, and the
        scheduler enforces it.
    * - Hold on 1,380 SRAM inputs, about five buffers each, with the small
        hold cells banned

@@ -1,7 +1,7 @@
 // Psephite-MDS top level
 
 module mds #(
-  parameter int LANES = 8
+  parameter int LANES = 4
 ) (
   // clock, reset and scan
   input  logic         clk,

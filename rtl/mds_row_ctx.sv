@@ -67,7 +67,7 @@ module mds_row_ctx #(
   localparam int COST_BITS  = 13;
   localparam int WORD_COSTS = 8 * COST_BITS;
   localparam int LANE_COSTS = LANES * COST_BITS;
-  localparam int QUEUE_DEPTH  = 5;
+  localparam int QUEUE_DEPTH  = 2;
   localparam int SYMBOL_DEPTH  = 4;
 
   // Words in flight between a fetch read and the engine never exceed what the

@@ -34,7 +34,7 @@ module mds_row_sched (
 
   // Width 11 stretches a superblock past 3,200 cycles on a publish wait, and
   // 12 or more deadlocks the slot ring
-  localparam int MAX_WIDTH = 10;
+  localparam int MAX_WIDTH = 8;
 
   // tile queue
   logic       active_valid;
