@@ -85,7 +85,11 @@ shows (no superblock started and not yet answered by ``eN_done``). As with
 held low, one cycle before the reset takes effect, and stays low until the
 logic has left reset. ``fctx_ready`` and the above-context readies behave the
 same way. A core-only reset in the middle of a frame-context load leaves the
-snapshot partly new: load a whole context again before the next tile.
+snapshot partly new: load a whole context again before the next tile. For a
+``CTRL`` write that completes at control edge E, the core ports' readies fall
+at E+2 and the datapath is reset from E+3. After the write that releases it,
+at E', the datapath leaves reset at E'+3 and the first transfer can complete
+at E'+4. ``STATE.CORE_IN_RESET`` follows the datapath reset, not the bit.
 
 A context readback that is outstanding when ``CORE_RESET`` is set, or that is
 requested while the core is in reset, is answered with SLVERR. A late answer
@@ -471,6 +475,16 @@ Requests that meet
      - Flagged in ``STATUS.DONE_ERR`` and ignored.
    * - ``TILE`` write with a tile queued
      - Flagged in ``STATUS.TILE_OVERRUN`` and ignored.
+   * - AXI read and write of one register on the same control edge
+     - The read returns the old value.
+   * - ``CTRL.CORE_RESET`` written at edge E while a readback waits
+     - OKAY with the data if the unit's answer was taken at E or earlier,
+       else SLVERR at E+2.
+   * - ``CTX_ADDR`` written while a readback waits
+     - The waiting readback keeps the unit and word it started with.
+   * - Register command written while the core is in reset
+     - Ignored by the core. A tile written then is lost, and ``TILE`` keeps
+       the value.
 
 Throughput
 ----------

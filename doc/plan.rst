@@ -271,8 +271,12 @@ Above-context store
 The store takes one request a cycle from eight one-entry channel registers
 (a read and a write channel for each engine), oldest first by an age matrix,
 so requests to one word are served in the order of their acceptance at the
-pins. It uses the same pending-write front end as the working sets, so a read
-granted after a write returns the written data.
+pins. Its front end holds one pending write, which commits in any cycle without a
+read grant, and forwards from it and from ``req`` into the read capture. A
+write to the word that the RAM reads in that cycle waits one cycle, so the
+forward source stays intact, and a read granted after a write returns the
+written data. A read accepted on an idle store shows its data four cycles
+later, and each write channel takes a write every two cycles at most.
 
 Clocks, resets and modes
 ------------------------
