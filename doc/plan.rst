@@ -107,6 +107,38 @@ cycles a word, which the average case already allows (one word every two
 cycles) and which stretches a first-column fetch to 512 cycles, still within
 2,816.
 
+Size and LANES
+--------------
+
+``LANES`` sets the cost lanes of each row context unit, 4 to 8. It was set at
+the first full synthesis, by the placed cell count without fill, taps or
+decap, to come nearest the planned 50,000 instances.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Build
+     - Synthesized cells
+     - Flops
+     - Placed cells
+   * - ``LANES`` = 8, cost queue of five words
+     - 67,898
+     - 11,927
+     - 71,224
+   * - ``LANES`` = 4, cost queue of two words
+     - 55,150
+     - 10,063
+     - 58,884
+
+``LANES`` is 4. The cost queue of each unit holds two words: a deeper queue
+only shortens the fetch of a first column, which never sets the superblock
+time. Both builds exceed the planned 50,000, mostly in flops: the plan
+counted about 7,500, and each unit holds about 1,700, with 1,700 more in the
+above-context store's port and data registers. The placed figures come from
+the placement runs in runs/README.rst, before the clock tree and hold repair,
+which add about 7,000 hold buffers for the SRAM inputs.
+
 Front end of the working-set RAM
 --------------------------------
 

@@ -64,8 +64,8 @@ module mds_fctx_load (
     end
   end
 
-  // A load that has begun keeps its ready until its last word, whatever the
-  // hold. Look one word ahead so that the ready flop falls with word 255.
+  // A load that has begun keeps its ready up to its last word, whatever the
+  // hold. Count this cycle's word in, so the ready falls right behind word 255.
   assign mid_load = accept ? (word_count != 8'hFF) : (word_count != 8'd0);
 
   always_ff @(posedge clk) begin

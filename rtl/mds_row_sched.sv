@@ -32,8 +32,8 @@ module mds_row_sched (
   output logic [31:0]  tile_count
 );
 
-  // Width 11 stretches a superblock past 3,200 cycles on a publish wait, and
-  // 12 or more deadlocks the slot ring
+  // Widths 9 to 11 leave units waiting for their slots past the 3,200-cycle
+  // budget, and 12 or more deadlocks the slot ring
   localparam int MAX_WIDTH = 8;
 
   // tile queue
@@ -58,6 +58,8 @@ module mds_row_sched (
   // start decision
   logic [3:0] new_row;
   logic [3:0] start_ok;
+  logic [3:0] start_first;
+  logic [3:0] expected_tag [4];
   logic       row_start;
   logic       retire;
 
@@ -78,45 +80,42 @@ module mds_row_sched (
   assign overrun = tile_cmd_valid & size_ok & queued_valid;
   assign accept  = tile_cmd_valid & size_ok & ~queued_valid;
 
-  // Decide which units start. A unit without a row may take the next row of
-  // the active tile only when the turn has come to it. Unit k reads slot k-1,
-  // and the row before its own sits on unit k-1.
+  // Decide which units start. A unit without a row takes the next row of the
+  // active tile only on its turn.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      logic       first;
       logic [3:0] col;
       logic [3:0] width;
       logic [2:0] seq;
-      logic [3:0] set_col;
-      logic       slot_ready;
-      logic       above_done;
+      logic       previous_done;
       logic       load_clear;
 
       new_row[k] = ~row_valid[k] & active_valid & (next_seq[1:0] == 2'(k));
 
-      first = row_valid[k] ? first_row[k] : (next_row == 8'd0);
-      col   = row_valid[k] ? row_col[k] : 4'd0;
-      width = row_valid[k] ? row_width[k] : active_width;
-      seq   = row_valid[k] ? row_seq[k] : next_seq;
+      start_first[k] = row_valid[k] ? first_row[k] : (next_row == 8'd0);
+      col            = row_valid[k] ? row_col[k] : 4'd0;
+      width          = row_valid[k] ? row_width[k] : active_width;
+      seq            = row_valid[k] ? row_seq[k] : next_seq;
 
-      // wait for set (r-1, min(c+1, W-1)) in the slot
-      set_col    = (col + 4'd1 == width) ? col : col + 4'd1;
-      slot_ready = slot_full[(k + 3) % 4] & (slot_tag[4*((k + 3) % 4) +: 4] == set_col);
-
-      // A first row waits for column c+1 of the row before it, which belongs
-      // to the previous tile. If that unit shows another sequence number, it
-      // has moved on and the row is long finished. Where c+1 passes the end
-      // of the previous tile, only the whole row will do.
-      above_done = (row_seq[(k + 3) % 4] != seq - 3'd1)
-                 | ~row_valid[(k + 3) % 4]
-                 | (row_col[(k + 3) % 4] > col + 4'd1);
+      // A first row trails the previous tile's last row on unit k-1 by two
+      // columns, or by that whole row where it is narrower. Another sequence
+      // number on unit k-1 means the row has finished.
+      previous_done = (row_seq[(k + 3) % 4] != seq - 3'd1)
+                    | ~row_valid[(k + 3) % 4]
+                    | (row_col[(k + 3) % 4] > col + 4'd1);
 
       // keep the first copy behind a load
       load_clear = ~((col == 4'd0) & fctx_loading);
 
+      // A later row starts on a full slot alone. The row above fills slot k-1
+      // with exactly the sets that this row reads, in order, so the tag is
+      // only checked.
       start_ok[k] = ~running[k]
                   & (row_valid[k] | new_row[k])
-                  & (first ? above_done & load_clear : slot_ready);
+                  & (start_first[k] ? previous_done & load_clear : slot_full[(k + 3) % 4]);
+
+      // expect set (r-1, min(c+1, W-1))
+      expected_tag[k] = (col + 4'd1 == width) ? col : col + 4'd1;
     end
   end
 
@@ -233,8 +232,8 @@ module mds_row_sched (
     end
   end
 
-  // The accepted command holds the snapshot in its own cycle, so that the
-  // loader's ready is already low at the edge where the tile goes active.
+  // Raise the hold in the command's own cycle. One cycle later, a load could
+  // begin after the tile's first superblock has already passed its check.
   assign snapshot_hold = (hold_count != 2'd0) | accept;
 
   // count superblocks and tiles
@@ -271,5 +270,13 @@ module mds_row_sched (
 
   assign tile_queued = queued_valid;
   assign busy        = active_valid | queued_valid | (|row_valid);
+
+  // check the slot at each start and the done pulses
+  for (genvar k = 0; k < 4; k++) begin : g_check
+    slot_holds_set: assert property (@(posedge clk) disable iff (core_reset)
+      !start_ok[k] || start_first[k] || (slot_tag[4*((k + 3) % 4) +: 4] == expected_tag[k]));
+    done_while_running: assert property (@(posedge clk) disable iff (core_reset)
+      !unit_done[k] || running[k]);
+  end
 
 endmodule

@@ -37,10 +37,10 @@ module mds_slot (
   // on the far side of the die, and the slot itself stays beside its reader.
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      relay_valid  <= 1'b0;
+      relay_valid <= 1'b0;
       write_valid <= 1'b0;
     end else begin
-      relay_valid  <= wr_valid;
+      relay_valid <= wr_valid;
       write_valid <= relay_valid;
     end
   end

@@ -1,0 +1,103 @@
+# Psephite-MDS build
+
+FLOW := build/flow
+LOGS = $(FLOW)/logs
+PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+OPENROAD := openroad -no_init -exit
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# abc writes its scratch files to TMPDIR
+export TMPDIR := /tmp
+export FLOW_DIR = $(FLOW)
+PLACE_TIMING_DRIVEN ?= 1
+export PLACE_TIMING_DRIVEN
+
+# Run a flow step into its log, show its summary lines and time, and the log's end if it fails
+define run_step
+	@mkdir -p $(LOGS)
+	@echo "flow: $(1)"
+	@start=$$(date +%s); $(2) > $(LOGS)/$(1).log 2>&1 || { tail -40 $(LOGS)/$(1).log; echo "flow: $(1) failed, log in $(LOGS)/$(1).log"; exit 1; }; \
+	  grep -hE '^(cells|synth|floorplan|scan|pdn|placed|constraints|bumps):' $(LOGS)/$(1).log; \
+	  echo "flow: $(1) took $$(( $$(date +%s) - start )) s"
+endef
+
+.PHONY: cells synth floorplan pdn power-sources place ci-flow check-flow flow-picture clean-flow
+
+# Liberty views unpacked for the tools
+LIBS := $(foreach vt,RVT LVT SLVT,$(foreach corner,SS TT FF, \
+	$(FLOW)/lib/asap7sc7p5t_AO_$(vt)_$(corner)_nldm_211120.lib \
+	$(FLOW)/lib/asap7sc7p5t_OA_$(vt)_$(corner)_nldm_211120.lib \
+	$(FLOW)/lib/asap7sc7p5t_SIMPLE_$(vt)_$(corner)_nldm_211120.lib \
+	$(FLOW)/lib/asap7sc7p5t_INVBUF_$(vt)_$(corner)_nldm_220122.lib \
+	$(FLOW)/lib/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+$(FLOW)/lib/%.lib: $(PLATFORM_LIB)/%.lib.gz
+	@mkdir -p $(@D)
+	@zcat $< > $@
+
+$(FLOW)/lib/%.lib: $(PLATFORM_LIB)/%.lib
+	@mkdir -p $(@D)
+	@cp $< $@
+
+# Approved cell list
+cells: $(FLOW)/cells/dont_use.txt
+
+$(FLOW)/cells/dont_use.txt: flow/cells.tcl
+	$(call run_step,cells,tclsh flow/cells.tcl $(FLOW)/cells)
+
+# Synthesis
+synth: $(FLOW)/synth/mds.v
+
+$(FLOW)/synth/mds.v: $(RTL) design.json flow/synth.tcl flow/platform.tcl $(FLOW)/cells/dont_use.txt $(LIBS)
+	$(call run_step,synth,yosys -c flow/synth.tcl)
+
+# Floorplan, scan flops and power grid
+floorplan: $(FLOW)/floorplan.odb
+
+$(FLOW)/floorplan.odb: $(FLOW)/synth/mds.v flow/floorplan.tcl flow/pin_order.tcl constraints/mds_func.sdc constraints/mds_flow.sdc
+	$(call run_step,floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(FLOW)/scan.odb: $(FLOW)/floorplan.odb flow/scan_swap.tcl
+	$(call run_step,scan_swap,$(OPENROAD) flow/scan_swap.tcl)
+
+pdn: $(FLOW)/pdn.odb
+
+$(FLOW)/pdn.odb: $(FLOW)/scan.odb flow/pdn.tcl
+	$(call run_step,pdn,$(OPENROAD) flow/pdn.tcl)
+
+# Sign-off supply sources under the bumps, committed with the configuration
+power-sources: $(FLOW)/pdn.odb
+	$(call run_step,bumps,$(OPENROAD) flow/bumps.tcl)
+
+# Placement and scan chains
+$(FLOW)/global.odb: $(FLOW)/pdn.odb flow/place_global.tcl
+	$(call run_step,place_global,$(OPENROAD) flow/place_global.tcl)
+
+$(FLOW)/stitched.odb: $(FLOW)/global.odb flow/scan_stitch.tcl
+	$(call run_step,scan_stitch,$(OPENROAD) flow/scan_stitch.tcl)
+
+place: $(FLOW)/placed.odb
+
+$(FLOW)/placed.odb: $(FLOW)/stitched.odb flow/place_detail.tcl
+	$(call run_step,place_detail,$(OPENROAD) flow/place_detail.tcl)
+
+# Floorplan and scan targets on a placed database
+check-flow: $(FLOW)/stitched.odb
+	CHECK_DATABASE=$(FLOW)/stitched.odb $(OPENROAD) flow/check_floorplan.tcl
+
+# The flow's share of CI, in a folder of its own and with global placement for
+# wirelength: through scan stitching, the floorplan and scan targets, then the early
+# sign-off of the constraints and taps
+CI_FLOW := build/ci
+ci-flow:
+	$(MAKE) FLOW=$(CI_FLOW) PLACE_TIMING_DRIVEN=0 $(CI_FLOW)/stitched.odb
+	CHECK_DATABASE=$(CI_FLOW)/stitched.odb FLOW_DIR=$(CI_FLOW) $(OPENROAD) flow/check_floorplan.tcl
+	signoff run signoff/mds.toml --early $(CI_FLOW)/stitched.odb --out build/signoff/mds.early
+
+# Picture of the placed design
+flow-picture: $(FLOW)/placed.odb
+	$(call run_step,picture_def,$(OPENROAD) flow/write_def.tcl)
+	$(PYTHON_EXE) flow/picture.py $(FLOW)/placed.def runs/placed.png
+
+clean-flow:
+	rm -rf $(FLOW)
