@@ -314,12 +314,15 @@ nothing. Widths of 12 and more deadlock the slot ring, and widths of 9 to 11
 make a unit wait for its slot, so that a superblock of 512 updates takes over
 3,200 cycles. The plan derives both.
 
-The scheduler holds the active tile and one queued tile. A ``TILE`` write with
-no active tile makes that tile active at once, so ``STATE.TILE_QUEUED`` stays
+The scheduler holds the active tile, whose rows have not all started, and
+one queued tile. A ``TILE`` write with no active tile makes that tile active
+at once, so ``STATE.TILE_QUEUED`` stays
 0. The queued tile becomes active when the active tile's last row starts its
 first superblock. A
 ``TILE`` write while a tile is queued sets ``STATUS.TILE_OVERRUN`` and is
-ignored. Write the next tile while ``STATE.TILE_QUEUED`` is 0.
+ignored, also on the edge at which the queued tile moves up. An illegal
+``TILE`` write while a tile is queued sets only ``STATUS.TILE_ERR``. Write
+the next tile while ``STATE.TILE_QUEUED`` is 0.
 
 Frame-context load
 ------------------
@@ -341,8 +344,11 @@ superblock of a tile, and these rules keep loads and tile starts apart:
 
 - A tile's first superblock waits until a load in progress has ended, and
   then copies the new context.
-- From the ``TILE`` write until that tile's first superblock has copied the
-  snapshot, a load that has not yet started is held: ``fctx_ready`` is low.
+- From the core edge at which a ``TILE`` write acts (E+2 for a write that
+  completes at control edge E) until that tile's first superblock has copied
+  the snapshot, a load that has not yet started is held: ``fctx_ready`` is
+  low. A load whose first word is taken at E+2 or earlier is in progress, and
+  the tile waits for it and copies the new context.
 - ``fctx_ready`` is also low during any snapshot copy and while the core is in
   reset.
 
@@ -399,8 +405,8 @@ addresses are ignored. Every register resets to 0 but ``ID``.
      - ``STATE``
      - RO
      - 0 ``ENGINES_IDLE``, 1 ``CORE_IN_RESET``, 2 ``TILE_QUEUED``,
-       3 ``SCHED_BUSY`` (a tile active or queued), 4 ``FCTX_LOADING``,
-       8:5 ``UNIT_BUSY`` per unit.
+       3 ``SCHED_BUSY`` (a tile active or queued, or a started row not yet
+       finished), 4 ``FCTX_LOADING``, 8:5 ``UNIT_BUSY`` per unit.
    * - 0x010
      - ``TILE``
      - RW

@@ -216,7 +216,10 @@ the row-end set (r, W-1), which the row below reads twice, and stretch a
 row's first superblock by about 1,000 cycles.
 
 The row scheduler starts (r, c) once its unit is idle and, for r > 0, slot
-``k-1`` holds (r-1, min(c+1, W-1)). For r = 0 it waits until the previous row
+``k-1`` is full. The row above fills that slot with exactly the sets that
+this row reads, in order, so the full slot then holds (r-1, min(c+1, W-1)).
+The first protocol model shows this, and the RTL checks the column tag by an
+assertion rather than waiting on it. For r = 0 it waits until the previous row
 (the last row of the previous tile) has finished column min(c+1, W'-1). The
 same rule thus keeps every row two columns behind the row above, across tile
 boundaries too, and a new tile never overwrites above context that the
