@@ -6,7 +6,9 @@ through it. Each row below gives the failing case, its severity, the fix that
 the plan and the specification now carry, and the bench run, model or flow
 run that covers it. Bench runs are named by their plusargs in design.json.
 A row stays open until its test or run has passed, and the status column
-says which.
+says which. Passed means that the named bench runs, models or flow checks
+passed on the commit that the README names; rows 7 and 11 wait for the
+routed design and its sign-off run.
 
 First review
 ------------
@@ -28,7 +30,7 @@ First review
      - serious
      - Column-0 sets (W >= 2) and last-row sets are never published.
      - slot model; bench ``test=worst`` held to 3,200 cycles
-     - open
+     - passed
    * - 2
      - With W = 12 the one-slot ring deadlocks: unit 0 cannot publish (0,11)
        and row 4 never starts.
@@ -36,7 +38,7 @@ First review
      - Legal width from the model and the cycle budget (8); wider tiles are
        refused with ``STATUS.TILE_ERR``.
      - slot model at the limit and one past it; bench ``test=edges``
-     - open
+     - passed
    * - 3
      - Stacked tiles with W = 4, H = 8: tile t+1 row 0 writes column 1 of the
        above context before tile t row 7 reads it.
@@ -45,7 +47,7 @@ First review
        the next.
      - slot model with one above-context bit per column; bench
        ``test=edges`` (stacked tiles)
-     - open
+     - passed
    * - 4
      - Restarting the rotation at each tile leaves units 2 and 3 idle for
        H = 2, and the interval is at least 1,408 cycles.
@@ -53,14 +55,14 @@ First review
      - The rotation carries across tiles, and every unit can read the
        snapshot.
      - bench ``test=workload`` and ``test=edges`` (H = 1, 2, 5)
-     - open
+     - passed
    * - 5
      - ``CTRL.CORE_RESET`` reaching the divider stops the control clock or
        runs it at 800 MHz, and the write that clears the bit can be lost.
      - serious
      - Only ``rst_n`` resets the divider and the synchronizer.
      - bench ``test=core_reset`` (AXI access on the first control edge after)
-     - open
+     - passed
    * - 6
      - A core-only reset in mid-traffic loses a handshake on the resetting
        edge, drops a valid, leaves an engine mid-superblock and can leave a
@@ -71,7 +73,7 @@ First review
        flagged and ignored; readback in reset answers SLVERR.
      - bench ``test=core_reset``, ``test=rst``, ``test=errors``,
        ``test=regs``
-     - open
+     - passed
    * - 7
      - With ``scan_en`` held at 1 in the flow's SDC, OpenSTA sees no clock
        behind the clock gates in shift mode, and hold repair misses the shift
@@ -88,14 +90,14 @@ First review
      - The project's replace-on-write model is named under ``[[macro]]``, and
        read data is captured on the edge after the read.
      - every bench run (averaged words with cleared bits); gate-level runs
-     - open
+     - passed
    * - 9
      - Counters on the control clock miss a completion pulse on an odd core
        edge.
      - serious
      - Counters and sticky bits live in the core domain, read directly.
      - bench ``test=regs`` (completions on both control phases)
-     - open
+     - passed
    * - 10
      - The slot and snapshot RAMs faced away from their readers, so the slot
        word reached the average stage a cycle after the working-set word.
@@ -104,7 +106,7 @@ First review
        it; snapshot reads are pipelined.
      - floorplan check (pin sides, orientation); placed timing of the
        average inputs
-     - open
+     - passed
    * - 11
      - Static IR drop with one source point for each 50 um bump was 2.7%.
      - serious
@@ -117,14 +119,14 @@ First review
      - serious
      - 950 ps flop to flop and 925 ps into an SRAM, stage by stage.
      - placed timing at SS with scan flops, clock gates, OCV and uncertainty
-     - open
+     - passed
    * - 13
      - Cell area and hold buffers were underestimated: about 6,600 um2 of
        cells and about 6,900 hold buffers on 1,380 SRAM inputs.
      - minor
      - Die recomputed from the first synthesis.
      - first synthesis count and placed cell area
-     - open
+     - passed
 
 Second review
 -------------
@@ -147,7 +149,7 @@ Second review
      - Requests are granted oldest first across all eight channel registers,
        so acceptance order at the pins is kept.
      - bench ``test=actx``
-     - open
+     - passed
    * - 15
      - A queued tile waiting for a free unit copies the next frame's context
        that the host streams meanwhile, or a mixture of both.
@@ -155,7 +157,7 @@ Second review
      - ``fctx_ready`` stays low from the tile's acceptance until its copy; a
        tile's first superblock waits for a load in progress.
      - bench ``test=fctx``
-     - open
+     - passed
    * - 16
      - ``CORE_RESET`` set while a readback waits in the core leaves the AXI
        read channel without a response until ``rst_n``.
@@ -163,7 +165,7 @@ Second review
      - The register block answers an outstanding readback with SLVERR when
        the core enters reset and ignores a late answer.
      - bench ``test=regs`` (reset at each cycle of a readback)
-     - open
+     - passed
    * - 17
      - A clear strobe from the control domain lasts two core cycles and can
        erase an event set in its first cycle; a tile command would act twice.
@@ -171,7 +173,7 @@ Second review
      - Every strobe is qualified with the divider phase and acts on one core
        edge.
      - bench ``test=regs`` (event at each core cycle of a clear)
-     - open
+     - passed
    * - 18
      - At W = 11 with 512 two-word updates, superblock (r,1) waits for its
        slot and takes 3,328 cycles.
@@ -180,4 +182,4 @@ Second review
        tile 10 wide and 5 high took 6,422 cycles for one superblock and a
        tile 9 wide 3,590 (bench ``test=worst``), while 8 took 2,831.
      - bench ``test=worst`` at W = 8, H = 5; ``test=edges`` refuses 9 and 11
-     - open
+     - passed

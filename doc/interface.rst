@@ -40,8 +40,9 @@ clock, and ``ctrl_phase`` tells you which ``clk`` edges are control edges.
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, out
      - Eight scan chains. ``scan_out`` is 0 in the RTL and connected by scan
-       stitching. The chains invert, because the scan flops have only an
-       inverted output.
+       stitching. ``scan_out[i]`` repeats ``scan_in[i]`` after one cycle for
+       each flop of chain i, inverted when that number is odd, because the
+       scan flops have only an inverted output.
 
 A control edge is a rising edge of ``clk`` that follows a cycle with
 ``ctrl_phase`` high. An AXI4-Lite master changes its outputs only just after a
