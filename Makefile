@@ -101,3 +101,44 @@ flow-picture: $(FLOW)/placed.odb
 
 clean-flow:
 	rm -rf $(FLOW)
+
+# Testbench, protocol models, scan shift, and the stages after placement
+include tb/bench.mk
+include model/murphi/model.mk
+include tests/scan/scan.mk
+-include flow/route.mk
+
+# Approved cells and SLVT share on a placed database
+CHECK_CELLS_DATABASE ?= $(FLOW)/placed.odb
+.PHONY: check-cells check-cells-fault ci ci-function
+check-cells: $(CHECK_CELLS_DATABASE) $(FLOW)/cells/dont_use.txt
+	CHECK_DATABASE=$(CHECK_CELLS_DATABASE) CHECK_CELL_LISTS=$(FLOW)/cells $(OPENROAD) scripts/check_cells.tcl
+
+# The check must fail on a copy with one banned inverter
+check-cells-fault: $(CHECK_CELLS_DATABASE) $(FLOW)/cells/dont_use.txt
+	@mkdir -p build/check_cells_fault
+	FAULT_SOURCE=$(CHECK_CELLS_DATABASE) FAULT_TARGET=build/check_cells_fault/banned.odb $(OPENROAD) tests/faults/banned_cell.tcl
+	@if CHECK_DATABASE=build/check_cells_fault/banned.odb CHECK_CELL_LISTS=$(FLOW)/cells $(OPENROAD) scripts/check_cells.tcl; then \
+	  echo "check-cells: the faulty copy passed"; exit 1; \
+	else \
+	  echo "check-cells: the faulty copy fails as it must"; \
+	fi
+
+# Sign-off's function checks at every landing
+ci-function:
+	signoff run signoff/mds.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
+
+# Everything that CI runs, with a count of passed and failed steps at the end
+CI_STEPS := ci-function four-state ci-flow ci-cells
+ci-cells:
+	$(MAKE) check-cells FLOW=$(CI_FLOW) CHECK_CELLS_DATABASE=$(CI_FLOW)/stitched.odb
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

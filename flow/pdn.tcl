@@ -85,18 +85,7 @@ add_pdn_connect -grid ram -layers {M5 M6}
 pdngen
 
 # Check that every supply pin reaches the grid
-global_connect
-set unconnected {}
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-}
-if {[llength $unconnected]} {
-  error "pdn: [llength $unconnected] supply pins on no net: [lrange $unconnected 0 9]"
-}
+connect_supplies
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning -dont_require_terminals -error_file $report_dir/pdn_$net.rpt
 }

@@ -20,7 +20,8 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 
-# Legalize
+# Connect the supplies of the new buffers and legalize
+connect_supplies
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -11,6 +11,9 @@ set_flow_dont_use
 set timing_driven [expr {[info exists ::env(PLACE_TIMING_DRIVEN)] ? $::env(PLACE_TIMING_DRIVEN) : 1}]
 global_placement {*}[expr {$timing_driven ? "-timing_driven" : ""}] -density 0.6 -pad_left 1 -pad_right 1
 
+# Connect the supplies of the repair buffers
+connect_supplies
+
 # Report
 report_design_area
 report_worst_slack -max -digits 1

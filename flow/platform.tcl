@@ -106,3 +106,19 @@ proc check_constraints {} {
   }
   puts "constraints: every endpoint and port is constrained"
 }
+
+# Connect the supply pins of added cells and stop on any left on no net
+proc connect_supplies {} {
+  global_connect
+  set unconnected {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $unconnected]} {
+    error "supplies: [llength $unconnected] supply pins on no net: [lrange $unconnected 0 9]"
+  }
+}

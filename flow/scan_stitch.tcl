@@ -117,12 +117,16 @@ proc free_port {net} {
     set driver [$iterm getInst]
     $iterm disconnect
     set source ""
+    set loads 0
     foreach pin [$driver getITerms] {
-      if {[$pin getNet] ne "NULL" && [$pin isInputSignal]} {
+      if {[$pin getNet] eq "NULL"} continue
+      if {[$pin isInputSignal]} {
         set source [$pin getNet]
+      } elseif {[$pin isOutputSignal]} {
+        incr loads
       }
     }
-    if {[llength [lmap pin [$driver getITerms] {expr {[$pin isOutputSignal] && [$pin getNet] ne "NULL" ? 1 : [continue]}}]] == 0} {
+    if {$loads == 0} {
       odb::dbInst_destroy $driver
     }
     if {$source ne "" && [llength [$source getITerms]] == 1 && [llength [$source getBTerms]] == 0} {

@@ -57,8 +57,31 @@ and no DRC count exists yet.
      - 0.10
      - not routed
      - 10,021 um2
+   * - RTL with four cost lanes, 10,063 flops
+     - placed
+     - -14.4 ps
+     - +488 ps
+     - -0.155 ns
+     - +12 ps
+     - 0.10
+     - not routed
+     - 8,367 um2
+   * - RTL with four cost lanes, 9,999 flops, supplies of added cells
+       connected (`added_cell_supplies.rst`_), twice with the same result
+     - placed
+     - -27.9 ps
+     - +561 ps
+     - -0.264 ns
+     - +12 ps
+     - 0.10
+     - not routed
+     - 8,349 um2
 
-The last run is the reference for the RTL owners. Its figures:
+The last run is the reference for the RTL owners. Its failing paths all run
+from ``u_unit2/bypass`` to ``u_unit2/pending_data``: the bypass register drives
+about 60 loads through a buffer (210 ps before the first gate), then the
+held-word select, the adaptation's ripple carry (six MAJ cells) and the write
+select. Its figures:
 
 .. list-table::
    :header-rows: 1
@@ -66,19 +89,28 @@ The last run is the reference for the RTL owners. Its figures:
    * - Figure
      - Value
    * - Cells after placement, without taps, fill or decap
-     - 71,224, and 10 RAMs
-   * - Registers
-     - 11,927 scan flops and 127 clock gates
+     - 58,770, and 10 RAMs
+   * - Synthesis
+     - 55,024 instances (55,014 cells and 10 RAMs), 9,999 flops, 119 clock
+       gates, 7,119 um2 of cells
    * - Cell area after placement
-     - 10,021 um2 (8,690 um2 from synthesis)
+     - 8,349 um2
    * - Core and die
-     - 206.93 x 207.36 um and 211.25 x 211.68 um
+     - 199.15 x 200.88 um and 203.47 x 205.20 um
    * - Utilization
-     - 53% at the floorplan, 57% after placement, taps and RAMs included
+     - 53% at the floorplan, 56% after placement, taps and RAMs included
    * - SLVT share
-     - 4.8% of the cells
+     - 4.9% of the cells
    * - Scan chains
-     - 8 chains of 1,490 or 1,491 flops
+     - 8 chains of 1,249 or 1,250 flops
+
+``placed.png`` shows the last run (``make flow-picture``). RAMs are dark grey
+and other cells light grey. Registers are coloured by their unit, since mapped
+gates lose the unit's name: unit 0 blue, unit 1 cyan, unit 2 red, unit 3
+orange, the slots purple and the shared units and top-level pipelines green.
+
+.. image:: placed.png
+   :width: 500
 
 Run time of each stage on 8 threads (the last run):
 
@@ -88,23 +120,23 @@ Run time of each stage on 8 threads (the last run):
    * - Stage
      - Time
    * - Synthesis
-     - 96 s
+     - 74 s
    * - Floorplan
-     - 21 s
+     - 16 s
    * - Scan flop swap
-     - 10 s
+     - 9 s
    * - Power grid
-     - 83 s
+     - 81 s
    * - Global placement, timing-driven
-     - 921 s
+     - 676 s
    * - Scan stitching
-     - 21 s
+     - 15 s
    * - Repair and detailed placement
-     - 70 s
+     - 57 s
 
-Global placement for wirelength alone took 33 s, but the repair that followed it
-took 340 s and left -412 ps of core slack, against -24 ps after the timing-driven
-placement. Two timing-driven repairs inside global placement take most of its
+On the 11,927-flop RTL, global placement for wirelength alone took 33 s, but the
+repair that followed it took 340 s and left -412 ps of core slack, against -24 ps
+after the timing-driven placement. Two timing-driven repairs inside global placement take most of its
 quarter hour. CI therefore places for wirelength only, in a folder of its own,
 since it judges constraints, macros, supplies and taps and not slack.
 
@@ -114,8 +146,12 @@ Records:
 - `scan_enable_timing.rst`_
 - `centre_channels.rst`_
 - `check_flipped_macro.rst`_
+- `ci_flow.rst`_
+- `added_cell_supplies.rst`_
 
 .. _pdn_stacked_vias.rst: pdn_stacked_vias.rst
 .. _scan_enable_timing.rst: scan_enable_timing.rst
 .. _centre_channels.rst: centre_channels.rst
 .. _check_flipped_macro.rst: check_flipped_macro.rst
+.. _ci_flow.rst: ci_flow.rst
+.. _added_cell_supplies.rst: added_cell_supplies.rst
