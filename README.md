@@ -19,12 +19,12 @@ routing and the full sign-off run are still to come.
 |---|---|---|---|
 | Superblock of 512 updates | 3,200 cycles | 2,831 | bench `test=worst`, `signoff run --only bench` |
 | Block interval, steady state | 800 cycles | 352 | bench `test=workload` |
-| Core clock setup after placement (ideal clock) | WNS not below -62 ps | -14.4 ps | `make place`, runs/README.rst |
-| Control clock setup after placement (ideal clock) | WNS not below -125 ps | +487.8 ps | `make place` |
+| Core clock setup after placement (ideal clock) | WNS not below -62 ps | -27.9 ps | `make place`, runs/README.rst |
+| Control clock setup after placement (ideal clock) | WNS not below -125 ps | +560.8 ps | `make place` |
 | Banned cell instances | 0 | 0 | `make check-cells` on the placed database |
-| SLVT share | 32% of cells | 5.1% | `make check-cells` |
+| SLVT share | 32% of cells | 4.9% | `make check-cells` |
 | Starting utilization | 53% | 53% | `make floorplan` |
-| Placed cells (no fill, tap, decap) | about 50,000 | 58,884 | `make place` |
+| Placed cells (no fill, tap, decap) | about 50,000 | 58,770 | `make place` |
 | Coverage, lines and branches | 90% | 100%, 100% | `signoff run --only coverage` |
 | Mutants caught, all and control | 85%, 70% | 93% (28 of 30), 100% (20 of 20) | `signoff run --only mutants` |
 | Setup at SS, hold at SS and FF, routed | 0 ps | not run | |
