@@ -529,3 +529,71 @@ Known risks
        the register tree.
    * - IR drop at about 1.6 W/mm2
      - Dense M8 and M9 straps over the RAM columns, sources under the bumps.
+
+Verification
+------------
+
+The testbench (``tb/``) is written from doc/interface.rst against its own
+untimed reference model, which computes every cost word, averaged set,
+adaptation and published set. Its runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - What it checks
+   * - ``test=workload``
+     - Sustained tiles 7 and 8 wide, stacked, with new frame contexts
+       between frames; every cost word; ``FIGURE sb_interval``; the activity
+       for power.
+   * - ``test=worst``
+     - 512 two-word updates in every superblock of an 8 x 5 tile, rows that
+       average and publish, and a unit handed from row 0 to row 4;
+       ``FIGURE sb_cycles``.
+   * - ``test=edges``
+     - Widths 1 and 2, heights 1, 2 and 5, stacked tiles, illegal widths and
+       heights, a ``TILE`` write with one queued, new contexts between tiles.
+   * - ``test=rst``, ``test=core_reset``
+     - Each reset alone in mid-traffic, no transfer during reset, and an
+       access on every port in the first cycle after it ends.
+   * - ``test=backpressure``
+     - Long stalls and gaps on every stream.
+   * - ``test=actx``
+     - Four engines on one above-context word, read after write across
+       engines and channels while the write waits at its port.
+   * - ``test=regs``
+     - Every register, readback, SLVERR in and into a core reset, a stray
+       ``eN_done`` at each core cycle around a status clear, exact counts.
+   * - ``test=errors``
+     - ``eN_done`` without a start and every kind of out-of-range symbol.
+   * - ``test=fctx``
+     - A frame-context load against a waiting tile and a tile against a load
+       in progress.
+   * - ``test=pipeline``
+     - The update-pipeline model's counterexample: updates A, A, B, A with
+       gaps, about ten arrays packed into three words.
+
+The project's own scripts cover what the sign-off command does not measure:
+a four-state Icarus run (``make four-state``), a scan shift through every
+chain of the placed netlist (``make scan-shift``), the floorplan and scan
+targets (``make check-flow``), and banned cells and the SLVT share
+(``make check-cells``). Each is planted with a fault under ``tests/faults``
+that it catches, which sign-off's ``faults`` check repeats.
+
+These weaknesses are known and not covered:
+
+- Two mutants survive in ``mds_row_ctx``: the copy pulse of a superblock
+  that reads only its own set, and the idle test of the start, which the
+  scheduler never exercises because it starts only idle units. Neither is
+  visible at the block's ports.
+- ``SB_CYCLES`` saturation at 65,535 is not simulated, because it would add
+  about 66,000 cycles to every run.
+- A readback of a running unit is checked only to return a word that the
+  set held at some point, as the specification allows.
+- The four-state run reads the RTL after conversion by Yosys, because Icarus
+  rejects some of its constructs.
+- Gate-level simulation and the scan shift have run on the synthesized and
+  placed netlists only, not yet on a routed one.
+- Widths of 9 and 10 were measured from idle only; tiles stacked without a
+  break at those widths were not simulated, because they are refused.
