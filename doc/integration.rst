@@ -9,8 +9,8 @@ structure in doc/plan.rst.
 Views
 -----
 
-``make handoff`` builds the views from a clean checkout into
-``build/handoff/``.
+``make gds`` builds the layout views from a clean checkout into
+``build/flow/``.
 
 .. list-table::
    :header-rows: 1
@@ -18,23 +18,25 @@ Views
 
    * - View
      - Contents
-   * - ``mds.gds``
+   * - ``final.gds``
      - Layout, streamed with the platform's layer map, cells kept as
        instances.
-   * - ``mds.lef``
-     - Abstract with pins and obstructions up to M9.
-   * - ``mds_<corner>.lib``
-     - Timing views at SS, TT and FF, each written in a session of its own.
-   * - ``mds.v``
-     - Final netlist.
-   * - ``mds_<corner>.spef``
+   * - ``final.v``, ``final_pg.v``
+     - Final netlist, without and with supply pins.
+   * - ``final.spef``
      - Parasitics of the final layout.
-   * - ``mds_func.sdc``, ``mds_shift.sdc``
+   * - ``final.def``, ``final.odb``
+     - The routed database.
+   * - ``constraints/mds_func.sdc``, ``constraints/mds_shift.sdc``
      - The sign-off constraints of both modes.
-   * - ``pin_order.tcl``
-     - The pin order, written by hand (``flow/pin_order.tcl``).
-   * - ``cell_list``
-     - The approved cell list and the script that derives it at build time.
+   * - ``flow/pin_order.tcl``
+     - The pin order, written by hand.
+   * - ``flow/cells.tcl``
+     - The script that derives the approved cell list at build time.
+
+The abstract (LEF) and the timing views (Liberty at SS, TT and FF, each
+written in a session of its own) are not built yet, so a chip-level run
+cannot take the block as a hard macro from this repository alone.
 
 Clock and reset
 ---------------

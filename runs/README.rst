@@ -76,8 +76,72 @@ and no DRC count exists yet.
      - 0.10
      - not routed
      - 8,349 um2
+   * - Clock tree with the gates balanced by the tree builder
+       (`clock_tree.rst`_)
+     - clock tree
+     - -258 ps, all clocks
+     - not read
+     - -67.6 ns
+     - -789 ps
+     - not routed
+     - not routed
+     - not read
+   * - Clock tree with the gates as plain sinks, repair at SS and FF
+       (`clock_tree.rst`_)
+     - repaired after the tree
+     - +5.2 ps, all clocks
+     - not read
+     - 0
+     - +10 ps
+     - not routed
+     - not routed
+     - not read
+   * - Clock gates two levels up, repair at SS and FF (`clock_tree.rst`_)
+     - repaired after the tree
+     - +7.0 ps, all clocks
+     - not read
+     - 0
+     - +2.4 ps (FF)
+     - not routed
+     - not routed
+     - 9,580 um2
+   * - The same, one round of repair on the global routes
+       (`global_route.rst`_)
+     - global route
+     - -26.3 ps, all clocks
+     - not read
+     - -0.059 ns
+     - -40.5 ps (FF)
+     - 0
+     - not routed
+     - not read
+   * - The same, two rounds of repair on the global routes
+       (`global_route.rst`_)
+     - global route
+     - -5.4 ps, all clocks
+     - not read
+     - -0.005 ns
+     - +5.0 ps (FF)
+     - 0
+     - not routed
+     - not read
+   * - Detailed routing, fill and GDS, extracted parasitics (`routed.rst`_)
+     - routed, GDS
+     - -20.4 ps
+     - +278 ps
+     - -0.024 ns
+     - -16.2 ps (SS)
+     - 0
+     - 0 from the router, 346 deck markers in two rules
+     - 9,679 um2
 
-The last run is the reference for the RTL owners. Its failing paths all run
+From the clock-tree rows on, clocks are propagated through the built tree, repair
+works at SS and FF in one session, and the hold column gives the worse of the two
+corners. The WNS column then gives the worst setup slack over all clocks, since
+these runs reported no slack by clock until routing. The routed row is read on
+the extracted parasitics, one corner per session.
+
+The last placed run is the reference for the RTL owners. Its failing paths all run
 from ``u_unit2/bypass`` to ``u_unit2/pending_data``: the bypass register drives
 about 60 loads through a buffer (210 ps before the first gate), then the
 held-word select, the adaptation's ripple carry (six MAJ cells) and the write
@@ -148,6 +212,9 @@ Records:
 - `check_flipped_macro.rst`_
 - `ci_flow.rst`_
 - `added_cell_supplies.rst`_
+- `clock_tree.rst`_
+- `global_route.rst`_
+- `routed.rst`_
 
 .. _pdn_stacked_vias.rst: pdn_stacked_vias.rst
 .. _scan_enable_timing.rst: scan_enable_timing.rst
@@ -155,3 +222,6 @@ Records:
 .. _check_flipped_macro.rst: check_flipped_macro.rst
 .. _ci_flow.rst: ci_flow.rst
 .. _added_cell_supplies.rst: added_cell_supplies.rst
+.. _clock_tree.rst: clock_tree.rst
+.. _global_route.rst: global_route.rst
+.. _routed.rst: routed.rst

@@ -24,17 +24,28 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pin into the two-flop synchronizer u_clk_rst/u_rst_sync"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in shift mode every scan flop takes SI, so rst_n reaches no register"
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan, and eight chains are stitched after global placement"
+
+# ports that the specification fixes
+[[allow]]
+what = "constant_output"
+names = ["e*_cost_data[13]", "e*_cost_data[14]", "e*_cost_data[15]", "e*_cost_data[29]", "e*_cost_data[30]", "e*_cost_data[31]", "e*_cost_data[45]", "e*_cost_data[46]", "e*_cost_data[47]", "e*_cost_data[61]", "e*_cost_data[62]", "e*_cost_data[63]", "e*_cost_data[77]", "e*_cost_data[78]", "e*_cost_data[79]", "e*_cost_data[93]", "e*_cost_data[94]", "e*_cost_data[95]", "e*_cost_data[109]", "e*_cost_data[110]", "e*_cost_data[111]", "e*_cost_data[125]", "e*_cost_data[126]", "e*_cost_data[127]"]
+reason = "a cost is at most 7,680, so bits 15:13 of every 16-bit cost field are always 0"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp", "axi_rresp[0]"]
+reason = "every write answers OKAY, and a read answers OKAY or SLVERR, whose low bit is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_wstrb", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "registers are whole 32-bit words at word addresses, writes ignore the strobes, and no writable field lies above bit 15"
 
 # own checks, each planted with a fault that it must catch
 [[fault]]

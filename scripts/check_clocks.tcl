@@ -1,0 +1,91 @@
+# Clock insertion and skew check
+
+# Without a corner, run one session a corner and collect the verdicts
+# A session with several corners mixes their latencies on the generated clock, so
+# each corner gets an OpenROAD of its own.
+if {![info exists ::env(CLOCK_CORNER)]} {
+  set failed {}
+  foreach corner {SS TT FF} {
+    puts "clocks: corner $corner"
+    set ::env(CLOCK_CORNER) $corner
+    if {[catch {exec openroad -no_init -exit [info script] >@ stdout 2>@ stderr}]} {
+      lappend failed $corner
+    }
+  }
+  if {[llength $failed]} {
+    puts "clocks: FAIL at $failed"
+    exit 1
+  }
+  puts "clocks: PASS at SS TT FF"
+  exit 0
+}
+
+source flow/platform.tcl
+set corner $::env(CLOCK_CORNER)
+set database [expr {[info exists ::env(CLOCK_DATABASE)] ? $::env(CLOCK_DATABASE) : "$build_dir/final.odb"}]
+set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : "$build_dir/final.spef"}]
+
+# Limits in ps, each of which the environment can tighten or loosen
+set limits [dict create core_clk 350 ctrl_clk 420]
+foreach clock {core_clk ctrl_clk} {
+  set name CLOCK_LIMIT_[string toupper $clock]
+  if {[info exists ::env($name)]} {
+    dict set limits $clock $::env($name)
+  }
+}
+set skew_limit [expr {[info exists ::env(CLOCK_LIMIT_SKEW)] ? $::env(CLOCK_LIMIT_SKEW) : 80}]
+
+# Read the design with one corner and propagated clocks
+read_libs $corner
+read_db $database
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+set_wire_parasitics
+if {[file exists $spef]} {
+  read_spef $spef
+  puts "clocks: $corner parasitics from $spef"
+} else {
+  estimate_parasitics -placement
+  puts "clocks: $corner parasitics estimated from placement, no $spef"
+}
+set_propagated_clock [all_clocks]
+
+# Collect the latency of every register and RAM clock pin
+# The helper that the SDC sources gives the midpoint of early and late arrival
+# for each active edge, and leaves clock gates out.
+set latencies [::clock_arrival::latencies {}]
+
+# Compare each clock with its limits
+set failures 0
+foreach clock {core_clk ctrl_clk} {
+  if {![dict exists $latencies $clock]} {
+    puts "clocks: $corner $clock reaches no register"
+    incr failures
+    continue
+  }
+  set earliest ""
+  set latest ""
+  dict for {pin times} [dict get $latencies $clock] {
+    set time [expr {[lindex [dict values $times] 0] * 1e12}]
+    set name [get_full_name $pin]
+    if {$earliest eq "" || $time < [lindex $earliest 0]} {
+      set earliest [list $time $name]
+    }
+    if {$latest eq "" || $time > [lindex $latest 0]} {
+      set latest [list $time $name]
+    }
+  }
+  set sinks [dict size [dict get $latencies $clock]]
+  set insertion [lindex $latest 0]
+  set skew [expr {$insertion - [lindex $earliest 0]}]
+  set limit [dict get $limits $clock]
+  set verdict [expr {$insertion <= $limit && $skew <= $skew_limit ? "pass" : "FAIL"}]
+  if {$verdict ne "pass"} {
+    incr failures
+  }
+  puts [format "clocks: %s %s %d sinks, insertion %.1f ps (limit %s) at %s, earliest %.1f ps at %s, skew %.1f ps (limit %s) %s" \
+    $corner $clock $sinks $insertion $limit [lindex $latest 1] [lindex $earliest 0] [lindex $earliest 1] \
+    $skew $skew_limit $verdict]
+}
+
+exit [expr {$failures ? 1 : 0}]
