@@ -7,8 +7,9 @@ the plan and the specification now carry, and the bench run, model or flow
 run that covers it. Bench runs are named by their plusargs in design.json.
 A row stays open until its test or run has passed, and the status column
 says which. Passed means that the named bench runs, models or flow checks
-passed on the commit that the README names; rows 7 and 11 wait for the
-routed design and its sign-off run.
+passed on the commit that the README names. Rows 7 and 11 failed in the
+first full sign-off run (runs/signoff_first.rst): hold in mode ``shift`` by
+18.1 ps on port paths, and IR drop at 2.17%.
 
 First review
 ------------
