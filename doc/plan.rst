@@ -480,16 +480,51 @@ hold buffers.
 Power
 -----
 
-Standard cells use M1 and M2 rails, with straps on M5 and M6 and the main
+Standard cells use M1 and M2 rails, with straps on M5, M6 and M7 and the main
 grid on M8 and M9. Signals use M1 to M7. The macros' M4 pins join a macro grid
 on M5. The chip feeds the block's M9 straps from bumps of 16 um on a 50 um
 pitch for each rail, and the IR analysis takes as its sources the M9 strap
 segments under each bump. Static drop is held to 2% of the supply on each
 rail, with 4 mW for each SRAM. This 2% is the block's share, from its M9
 straps down to the cells. The chip's drop from its supply to the bumps adds to
-it and is the chip's own budget. A bump point alone gave 2.7% at this power
-density (about 1.6 W/mm2, and 2.4 W/mm2 over the RAM columns), so the M8 and
-M9 straps are densest over the RAM columns.
+it and is the chip's own budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch of a VDD and VSS pair
+   * - M1, M2
+     - east to west
+     - 0.018 um
+     - cell rows
+   * - M5
+     - north to south
+     - 0.12 um
+     - 5.4 um
+   * - M6
+     - east to west
+     - 0.288 um
+     - 5.4 um
+   * - M7
+     - north to south
+     - 0.544 um
+     - 10.8 um
+   * - M8
+     - east to west
+     - 1.6 um
+     - 5.4 um
+   * - M9
+     - north to south
+     - 1.6 um
+     - 6.48 um
+
+Every crossing of adjacent layers carries a via array, so M8 reaches the cell
+rails through M7, M6 and M5. The M7 straps take about 12% of that layer's
+signal tracks. Without them, the only path down from M8 was a via stack onto
+M5, whose M6 pad broke the deck's width cap (runs/pdn_grid_rework.rst).
 
 Scan
 ----

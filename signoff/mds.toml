@@ -5,10 +5,13 @@ design = "design.json"
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/mds.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/synth/mds.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 [[mode]]
 name = "func"
