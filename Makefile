@@ -143,17 +143,19 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Full sign-off from the sources: every stage to GDS, the sign-off command in
-# both modes at SS, TT and FF, and the own scripts. It takes hours.
+# Full sign-off from the sources: every stage to GDS and the hand-off views, the
+# sign-off command in both modes at SS, TT and FF, and the own scripts on the
+# final database. It takes hours.
 SIGNOFF_OUT := build/signoff/mds
-OWN_CHECKS := four-state scan-shift check-flow check-cells check-clocks
+OWN_CHECKS := four-state scan-shift check-flow check-cells check-clocks check-views
+OWN_CHECK_FILES := SCAN_DATABASE=$(FLOW)/final.odb CHECK_CELLS_DATABASE=$(FLOW)/final.odb
 .PHONY: signoff
-signoff: $(FLOW)/final.gds
+signoff: $(FLOW)/final.gds views
 	@status=0; \
-	signoff run signoff/mds.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/mds.toml -j 8 --record --out $(SIGNOFF_OUT) || status=1; \
 	passed=0; failed=0; \
 	for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); echo "signoff: $$check passed"; \
+	  if $(MAKE) --no-print-directory $$check $(OWN_CHECK_FILES); then passed=$$((passed + 1)); echo "signoff: $$check passed"; \
 	  else failed=$$((failed + 1)); status=1; echo "signoff: $$check FAILED"; fi; \
 	done; \
 	echo "own checks: $$passed passed, $$failed failed"; \

@@ -34,9 +34,56 @@ Views
    * - ``flow/cells.tcl``
      - The script that derives the approved cell list at build time.
 
-The abstract (LEF) and the timing views (Liberty at SS, TT and FF, each
-written in a session of its own) are not built yet, so a chip-level run
-cannot take the block as a hard macro from this repository alone.
+``make views`` writes the hard-macro views from ``final.odb`` and
+``final.spef`` into ``build/flow/views/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Contents
+   * - ``mds.lef``
+     - Abstract of macro ``mds`` (class ``BLOCK``) with the signal pins, the
+       supply pins and the obstructions.
+   * - ``mds_SS.lib``, ``mds_TT.lib``, ``mds_FF.lib``
+     - Timing model of cell ``mds`` at each corner, in libraries ``mds_SS``,
+       ``mds_TT`` and ``mds_FF``.
+   * - ``mds_func_SS.sdc`` and the like
+     - The functional constraints that each model was written from.
+
+The signal pins lie on M4 and M6 at the west and east edges and on M5 at the
+north edge. ``VDD`` and ``VSS`` are pins on the block's M9 straps and nowhere
+else, so your grid must connect to them on M9. Every layer from M1 to M8 is
+obstructed over the whole outline, because M8 carries the block's own supply
+straps.
+
+Each timing model is written in an OpenROAD session of its own, from the final
+parasitics with propagated clocks, in mode ``func``. A session with several
+corners would give the fast model the slow corner's clock-to-output delays and
+hide hold misses at the chip level. The constraints are those of
+``constraints/mds_func.sdc`` without ``set_driving_cell``, because the model
+writer would otherwise add the clock driver's delay to every arc. Pin ``clk``
+carries the insertion delay of the block's tree as minimum and maximum clock
+tree paths, and the output tables run from 1.44 fF to 92 fF of load.
+
+The models have two gaps that you must cover at the chip level:
+
+- The ports timed on the control clock (the ``axi_`` ports, and a scan port
+  whose chain starts or ends on a control register) have no arcs, because the
+  control clock is generated inside the block and the model writer relates
+  arcs to clock ports only. Time the AXI4-Lite interface with the budgets in
+  `Port timing`_. Tied outputs and ``scan_en`` have no arcs either.
+- The setup and hold arcs leave out the block's on-chip variation derates. At
+  ``fctx_valid`` the SS hold arc reads 40 ps where flat timing with the
+  derates reads 76 ps, so leave that margin for hold at the block's inputs.
+
+``make check-views`` reads the abstract back with the technology LEF and each
+model with ``read_liberty``. It checks that the supply pins are on M9 alone,
+that the obstructions cover M1 to M7, that every model has the abstract's
+pins, and that every clock-to-output arc is slower at SS than at TT and at TT
+than at FF. It fails on two models swapped and on a fast model written in a
+session with the slow corner loaded.
 
 Clock and reset
 ---------------

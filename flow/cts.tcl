@@ -60,6 +60,33 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $raised clock gates raised"
 
+# Upsize the trunk buffers that drive gates
+# Each of these nets carries about fifteen raised gates on long wires, and its
+# edge at the gates was 90 ps slow.
+set upsized 0
+set large_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {[[$driver getMaster] getName] eq "BUFx16f_ASAP7_75t_L"} {
+      $driver swapMaster $large_buffer
+      incr upsized
+    }
+  }
+}
+puts "cts: $upsized gate drivers upsized"
+
+# Move the root buffer next to the clock port
+# The builder puts it in the middle of the core, 98 um from the port, and the port's
+# driving cell then gave it an 84 ps edge.
+set port [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set root [$block findInst clkbuf_0_clk]
+$root setLocation [expr {[$port xMin] - [[$root getMaster] getWidth] / 2}] \
+  [expr {[$port yMin] - 3 * [[$root getMaster] getHeight]}]
+puts "cts: root buffer moved next to the clock port"
+
 # Hang each RAM on the nearest leaf of the ungated tree
 set leaves {}
 foreach net [$block getNets] {
@@ -92,6 +119,73 @@ foreach inst $rams {
   $pin connect $best
   puts [format "cts: %s clk on %s, %.1f um from its driver" [$inst getName] [$best getName] \
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# Pad the early branches
+# The latest sinks set the insertion. Each leaf buffer or gate whose earliest core
+# sink arrives more than 50 ps ahead of the latest gets a BUFx4 in front of it, one
+# a pass, as long as its own latest sink stays 30 ps clear of the latest. Each pass
+# legalizes first, because legalizing the new buffers shifted arrivals by up to 16 ps.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+proc branch_of {iterm} {
+  set net [$iterm getNet]
+  set leaf [driver_of $net]
+  set inst $leaf
+  while {$inst ne "" && [string match BUF* [[$inst getMaster] getName]]} {
+    set inst [driver_of [[$inst findITerm A] getNet]]
+  }
+  if {$inst ne "" && [string match ICG* [[$inst getMaster] getName]]} {
+    return $inst
+  }
+  if {$leaf ne "" && [string match BUF* [[$leaf getMaster] getName]]} {
+    return $leaf
+  }
+  return ""
+}
+set_propagated_clock [all_clocks]
+set pad_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set padded 0
+for {set pass 0} {$pass < 5} {incr pass} {
+  detailed_placement
+  estimate_parasitics -placement
+  set branches {}
+  dict for {pin times} [dict get [::clock_arrival::latencies {}] core_clk] {
+    set branch [branch_of [sta::sta_to_db_pin $pin]]
+    if {$branch ne ""} {
+      dict lappend branches $branch [expr {[lindex [dict values $times] 0] * 1e12}]
+    }
+  }
+  set earliest 1e9
+  set latest 0
+  dict for {branch times} $branches {
+    set earliest [tcl::mathfunc::min $earliest {*}$times]
+    set latest [tcl::mathfunc::max $latest {*}$times]
+  }
+  set added 0
+  dict for {branch times} $branches {
+    if {[tcl::mathfunc::min {*}$times] >= $latest - 50} continue
+    if {[tcl::mathfunc::max {*}$times] + 30 > $latest} continue
+    set input [$branch findITerm [expr {[string match ICG* [[$branch getMaster] getName]] ? "CLK" : "A"}]]
+    set parent [$input getNet]
+    set buffer [odb::dbInst_create $block $pad_buffer clkbuf_pad_$padded]
+    set net [odb::dbNet_create $block clknet_pad_$padded]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    $input disconnect
+    $input connect $net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[$branch getLocation]
+    $buffer setPlacementStatus PLACED
+    incr padded
+    incr added
+  }
+  puts [format "cts: pass %d, core sinks %.1f to %.1f ps, %d pad buffers added" $pass $earliest $latest $added]
+  if {!$added} break
 }
 
 # Connect supplies and legalize the clock buffers

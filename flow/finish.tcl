@@ -1,7 +1,7 @@
 # Fill, final database, netlist and parasitics
 
 source flow/platform.tcl
-read_db $build_dir/routed.odb
+read_db $build_dir/eco.odb
 set_thread_count $threads
 set block [ord::get_db_block]
 

@@ -7,9 +7,9 @@ CELL_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
 	$(ASAP7)/lef/fakeram_256x128.lef
 
 # Show a stage's own progress lines after its run
-route_summary = @grep -hE '^(cts|repaired|global route|routed|finish|gds|picture):' $(LOGS)/$(1).log || true
+route_summary = @grep -hE '^(cts|repaired|global route|routed|eco|finish|gds|picture):' $(LOGS)/$(1).log || true
 
-.PHONY: cts route finish gds check-clocks
+.PHONY: cts route eco finish gds check-clocks
 
 # Clock tree and the repair that follows it
 cts: $(FLOW)/cts_repaired.odb
@@ -33,10 +33,17 @@ $(FLOW)/routed.odb: $(FLOW)/global_routed.odb flow/detail_route.tcl
 	$(call run_step,detail_route,$(OPENROAD) flow/detail_route.tcl)
 	$(call route_summary,detail_route)
 
+# Repair on the extracted wires, then route the block again
+eco: $(FLOW)/eco.odb
+
+$(FLOW)/eco.odb: $(FLOW)/routed.odb flow/eco.tcl
+	$(call run_step,eco,$(OPENROAD) flow/eco.tcl)
+	$(call route_summary,eco)
+
 # Fill, final database, netlist and parasitics
 finish: $(FLOW)/final.odb
 
-$(FLOW)/final.odb: $(FLOW)/routed.odb flow/finish.tcl
+$(FLOW)/final.odb: $(FLOW)/eco.odb flow/finish.tcl
 	$(call run_step,finish,$(OPENROAD) flow/finish.tcl)
 	$(call route_summary,finish)
 
@@ -56,3 +63,28 @@ $(FLOW)/final.gds: $(FLOW)/final.odb $(FLOW)/klayout.lyt flow/stream_gds.py
 # Insertion delay and skew of each clock at SS, TT and FF
 check-clocks: $(FLOW)/final.odb
 	$(OPENROAD) scripts/check_clocks.tcl
+
+# Hand-off views: the abstract and a timing model at SS, TT and FF
+# Each view is written by an OpenROAD session of its own. With several corners in
+# one session the fast model takes the slow clock-to-output arcs.
+VIEW_DIR := $(FLOW)/views
+view_summary = @grep -hE '^views:' $(LOGS)/$(1).log || true
+
+.PHONY: views check-views
+
+views: $(VIEW_DIR)/mds.lef $(VIEW_DIR)/mds_SS.lib $(VIEW_DIR)/mds_TT.lib $(VIEW_DIR)/mds_FF.lib
+
+$(VIEW_DIR)/mds.lef: $(FLOW)/final.odb flow/views.tcl
+	$(call run_step,views_abstract,VIEW=abstract $(OPENROAD) flow/views.tcl)
+	$(call view_summary,views_abstract)
+
+$(VIEW_DIR)/mds_%.lib: $(FLOW)/final.odb $(FLOW)/final.spef flow/views.tcl constraints/mds_func.sdc $(LIBS)
+	$(call run_step,views_$*,VIEW=$* $(OPENROAD) flow/views.tcl)
+	$(call view_summary,views_$*)
+
+# Read every view back and check the order of the corners
+check-views: views
+	$(OPENROAD) scripts/check_views.tcl
+
+# The finish stage writes the parasitics with the final database
+$(FLOW)/final.spef: $(FLOW)/final.odb ;

@@ -1,0 +1,163 @@
+# Repair after detailed routing
+
+source flow/platform.tcl
+
+# Read the slow and fast corners
+define_corners SS FF
+suppress_message STA 1212
+foreach corner {SS FF} {
+  foreach lib [corner_libs $corner] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $build_dir/routed.odb
+set_thread_count $threads
+set_wire_parasitics
+set_flow_dont_use
+set block [ord::get_db_block]
+
+# Extract the routed wires
+# ASAP7 has one set of extraction rules, so both corners read the same SPEF.
+define_process_corner -ext_model_index 0 X
+proc extract_routed {path} {
+  global platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $path
+  foreach corner {SS FF} {
+    read_spef -corner $corner $path
+  }
+}
+
+# Print the worst setup and hold slack at each corner
+proc report_corners {label} {
+  foreach corner {SS FF} {
+    foreach side {max min} {
+      set path [find_timing_paths -path_delay $side -corner $corner -sort_by_slack]
+      puts [format "eco: %s, %s worst %s slack %.1f ps" $label $corner $side [get_property [lindex $path 0] slack]]
+    }
+  }
+}
+
+# Start incremental routing from the router's saved guides
+set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock M5-$clock_max_layer
+set_global_routing_layer_adjustment $signal_min_layer-$signal_max_layer 0.25
+global_route -start_incremental
+
+# Extract and mark the routed wires as the parasitics source
+# With the global-route estimate as the source, repair stops on the read SPEF
+# with EST-0104 (inconsistent parasitics state).
+extract_routed $build_dir/routed.spef
+est::set_parasitics_src detailed_routing
+
+# Read the constraints on the extracted clock tree
+# Port budgets count from the registers' mean clock arrival, so the SDC is read
+# only once the tree has its extracted delays.
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+set_propagated_clock [all_clocks]
+report_corners extracted
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Record every cell before repair
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Check the routed placement
+# This also sets up the detailed placer, without which repair_tie_fanout stops
+# with a floating-point exception in legalCellPos.
+check_placement
+
+# Give every load of the tie-low cell its own tie
+# Synthesis maps a single tie-low cell for the whole design. Its net to the 103
+# constant loads (cost bits 15:13 and a few flops) reaches 351 ps of slew.
+repair_tie_fanout */TIELOx1_ASAP7_75t_R/L
+
+# Check slew and capacitance again
+# repair_design is left out. On the guides that detailed routing saved, it stops
+# with RSZ-0074 (a net's route reaches 1 of its pins), and the tie net above
+# carried every slew miss.
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Repair setup at SS and hold at both corners
+# The margins cover the few picoseconds between these parasitics and sign-off's.
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 10
+
+# Buffer the hold endpoints that repair leaves behind
+# repair_timing -hold stops with endpoints short of the margin (RSZ-0064). Each one
+# under 3 ps gets a buffer ahead of its load pin, since sign-off read hold 1 ps
+# worse than this session, and the repair runs again.
+set hold_buffer BUFx2_ASAP7_75t_R
+set leftover_count 0
+foreach round {1 2} {
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -slack_max 3 -group_path_count 500 -endpoint_path_count 1] {
+    lappend endpoints [get_property $path endpoint]
+  }
+  set pins {}
+  foreach pin $endpoints {
+    set setup [get_property $pin slack_max]
+    if {[string first / [get_full_name $pin]] >= 0 && (![string is double -strict $setup] || $setup >= 40)} {
+      lappend pins $pin
+    }
+  }
+  if {![llength $pins]} break
+
+  # Insert only after the search, which each insertion invalidates
+  foreach pin $pins {
+    incr leftover_count
+    insert_buffer -buffer_cell $hold_buffer -load_pins [list $pin] \
+      -buffer_name eco_hold_$leftover_count -net_name eco_hold_net_$leftover_count
+  }
+  repair_timing -hold -hold_margin 10
+  puts "eco: hold round $round, $leftover_count endpoints buffered so far"
+}
+report_corners repaired
+
+# Legalize with the unchanged cells locked
+# Only new and resized cells may move. Locked cells go back to PLACED afterwards,
+# so that later stages treat them as before.
+connect_supplies
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+  if {[dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Route the new nets
+global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+write_db $build_dir/eco_placed.odb
+
+# Remove every wire and route again from the guides
+# With the untouched wires kept, the router's first pass reported 933,456
+# violations at 30%, against 3,950 with every wire removed.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr cleared
+}
+puts "eco: [llength $locked] cells held in place, $cleared nets to route again"
+
+# Route in detail
+detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+
+write_db $build_dir/eco.odb
+
+# Count the DRC markers that the router leaves in the database
+set markers 0
+foreach category [$block getMarkerCategories] {
+  incr markers [llength [$category getAllMarkers]]
+}
+puts "eco: $markers DRC markers in the database"
