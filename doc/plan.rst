@@ -342,6 +342,17 @@ The control clock is the core clock gated every other cycle, so both share
 one tree and are timed together. Its high pulse is 625 ps wide. The output
 ``ctrl_phase`` comes from a flop with the same value as the divider's enable.
 
+The tree is built by ``flow/cts.tcl`` from LVT buffers. Its root buffer sits at
+the ``clk`` pin on the north edge and drives the feed to two first-level
+buffers near the die centre, from which the tree fans out. The 119 clock gates
+hang two levels above the flops' leaves, the trunk buffers that drive them are
+``BUFx24``, and early branches get a ``BUFx4`` ahead of them until every
+branch lies within about 50 ps of the latest sink. The RAM clock pins are taken
+off the tree while it is built, and each joins the nearest register leaf
+afterwards, so the RAMs are clocked with their registers
+(runs/clock_tree_balance.rst). Insertion delay and skew are measured from the
+``clk`` pin to every register and RAM clock pin by ``make check-clocks``.
+
 ``rst_n`` passes a two-flop synchronizer. Its output, the reset request, feeds
 two more flops for the control domain, so the control logic is reset two core
 cycles after the request. While the control reset is asserted the divider
@@ -563,7 +574,19 @@ Known risks
      - Tree from the die centre, clock wires on M5 to M7, SRAM clock pins on
        the register tree.
    * - IR drop at about 1.6 W/mm2
-     - Dense M8 and M9 straps over the RAM columns, sources under the bumps.
+     - M7 straps joined to M6 and M8 at every crossing, dense M8 and M9
+       straps, sources under the bumps.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 664f8cb, the last commit that changed ``rtl/``.
+The routed runs called for no RTL change. In the first full sign-off run the
+worst internal setup path at SS was the held-word loop, from the ``bypass``
+flop of unit 2 to its ``pending_data``, at +9 ps, and every miss lay in the
+clock tree, the power grid or the missing repair after routing, which the flow
+now covers. A later RTL change needs a reason from a report, a review or a
+failing test, and a new sign-off run.
 
 Verification
 ------------
