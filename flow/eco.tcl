@@ -54,6 +54,7 @@ est::set_parasitics_src detailed_routing
 # only once the tree has its extracted delays.
 set ::clock_tree_built 1
 read_constraints $flow_sdc
+read_constraints constraints/mds_eco.sdc
 set_propagated_clock [all_clocks]
 report_corners extracted
 report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -81,19 +82,19 @@ repair_tie_fanout */TIELOx1_ASAP7_75t_R/L
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Repair setup at SS and hold at both corners
-# The margins cover the few picoseconds between these parasitics and sign-off's.
+# The hold margin covers the rerouting below. With 10 ps, sign-off read hold up
+# to 5 ps short on port paths after the block was routed again.
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 20
 
 # Buffer the hold endpoints that repair leaves behind
 # repair_timing -hold stops with endpoints short of the margin (RSZ-0064). Each one
-# under 3 ps gets a buffer ahead of its load pin, since sign-off read hold 1 ps
-# worse than this session, and the repair runs again.
+# under 10 ps gets a buffer ahead of its load pin, and the repair runs again.
 set hold_buffer BUFx2_ASAP7_75t_R
 set leftover_count 0
 foreach round {1 2} {
   set endpoints {}
-  foreach path [find_timing_paths -path_delay min -slack_max 3 -group_path_count 500 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay min -slack_max 10 -group_path_count 500 -endpoint_path_count 1] {
     lappend endpoints [get_property $path endpoint]
   }
   set pins {}
@@ -111,7 +112,7 @@ foreach round {1 2} {
     insert_buffer -buffer_cell $hold_buffer -load_pins [list $pin] \
       -buffer_name eco_hold_$leftover_count -net_name eco_hold_net_$leftover_count
   }
-  repair_timing -hold -hold_margin 10
+  repair_timing -hold -hold_margin 20
   puts "eco: hold round $round, $leftover_count endpoints buffered so far"
 }
 report_corners repaired

@@ -36,7 +36,7 @@ $(FLOW)/routed.odb: $(FLOW)/global_routed.odb flow/detail_route.tcl
 # Repair on the extracted wires, then route the block again
 eco: $(FLOW)/eco.odb
 
-$(FLOW)/eco.odb: $(FLOW)/routed.odb flow/eco.tcl
+$(FLOW)/eco.odb: $(FLOW)/routed.odb flow/eco.tcl constraints/mds_eco.sdc
 	$(call run_step,eco,$(OPENROAD) flow/eco.tcl)
 	$(call route_summary,eco)
 

@@ -134,6 +134,26 @@ and no DRC count exists yet.
      - 0
      - 0 from the router, 346 deck markers in two rules
      - 9,679 um2
+   * - Power grid with M7 straps, the previous tree, no repair after
+       routing (`pdn_grid_rework.rst`_)
+     - routed, GDS
+     - +7.0 ps at global route
+     - not read
+     - 0 at global route
+     - +4.8 ps (FF) at global route
+     - 0
+     - 0 from the router, no deck marker beyond a stock block's
+     - 9,611 um2
+   * - Clock tree with trunk upsizing, root at the pin and padded branches,
+       repair at SS and FF (`clock_tree_balance.rst`_)
+     - repaired after the tree
+     - +7.9 ps, all clocks
+     - not read
+     - 0
+     - +4.7 ps (FF)
+     - not routed
+     - not routed
+     - 9,544 um2
 
 From the clock-tree rows on, clocks are propagated through the built tree, repair
 works at SS and FF in one session, and the hold column gives the worse of the two
@@ -215,6 +235,10 @@ Records:
 - `clock_tree.rst`_
 - `global_route.rst`_
 - `routed.rst`_
+- `signoff_first.rst`_
+- `pdn_grid_rework.rst`_
+- `clock_tree_balance.rst`_
+- `eco_repair.rst`_
 
 .. _pdn_stacked_vias.rst: pdn_stacked_vias.rst
 .. _scan_enable_timing.rst: scan_enable_timing.rst
@@ -225,3 +249,7 @@ Records:
 .. _clock_tree.rst: clock_tree.rst
 .. _global_route.rst: global_route.rst
 .. _routed.rst: routed.rst
+.. _signoff_first.rst: signoff_first.rst
+.. _pdn_grid_rework.rst: pdn_grid_rework.rst
+.. _clock_tree_balance.rst: clock_tree_balance.rst
+.. _eco_repair.rst: eco_repair.rst

@@ -63,4 +63,19 @@ band between the south and north RAM rows.
 streamed to GDS (no signal routing yet, 89 of 441 windows) found neither rule,
 and ended with "nothing fails under the pending row" for both. The new V6
 arrays add V6.M7.AUX.2 markers, which sign-off counts among the rules that
-stock blocks break. The routed figures are in the run table.
+stock blocks break.
+
+A block routed on the grid of the second row (M7 straps, M8 and M9 as before,
+the previous clock tree) gave 0 router violations, and ``signoff run --only
+drc,routing,antenna`` on it passed routing and again found no marker beyond a
+stock block's:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 650 s
+   FAIL  drc          3 of 5 items passed, 1462 s
+           fail pending/rule/M6.W.2: nothing fails under the pending row mds:drc:rule/M6.W.2: remove the row
+           fail pending/rule/V7.M7.EN.1: nothing fails under the pending row mds:drc:rule/V7.M7.EN.1: remove the row
+
+The two pending rows were removed. The static drop on the committed grid is
+judged by the full sign-off run (run table).
