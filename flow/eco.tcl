@@ -75,30 +75,82 @@ check_placement
 # constant loads (cost bits 15:13 and a few flops) reaches 351 ps of slew.
 repair_tie_fanout */TIELOx1_ASAP7_75t_R/L
 
-# Check slew and capacitance again
+# Upsize the drivers of nets over the slew limit
 # repair_design is left out. On the guides that detailed routing saved, it stops
-# with RSZ-0074 (a net's route reaches 1 of its pins), and the tie net above
-# carried every slew miss.
+# with RSZ-0074 (a net's route reaches 1 of its pins). Once the tie net is split,
+# the misses are a few buffer inputs at the end of long wires, so each driver
+# takes the next drive strength of its own family and threshold.
+proc next_drive {master} {
+  global dont_use_cells flow_dont_use
+  if {![regexp {^(.+)x(\d+)(f?)_ASAP7_75t_(\w+)$} $master -> family drive suffix vt]} {
+    return ""
+  }
+  set best ""
+  set best_drive 1e9
+  foreach lib_cell [get_lib_cells */${family}x*_ASAP7_75t_$vt] {
+    set name [get_name $lib_cell]
+    if {![regexp "^${family}x(\\d+)f?_ASAP7_75t_${vt}\$" $name -> candidate]} continue
+    if {$candidate <= $drive || $candidate >= $best_drive} continue
+    set banned 0
+    foreach pattern [concat $dont_use_cells $flow_dont_use] {
+      if {[string match $pattern $name]} { set banned 1 }
+    }
+    if {!$banned} {
+      set best $name
+      set best_drive $candidate
+    }
+  }
+  return $best
+}
+set upsized 0
+for {set round 0} {$round < 3} {incr round} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set slew_report [utl::teeStringEnd]
+  set drivers {}
+  foreach line [split $slew_report "\n"] {
+    if {![regexp {^(\S+/\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} continue
+    foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"] {
+      dict set drivers [get_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  if {![dict size $drivers]} break
+  foreach name [dict keys $drivers] {
+    set master [get_property [get_cells $name] ref_name]
+    set larger [next_drive $master]
+    if {$larger eq ""} {
+      puts "eco: no larger drive for $name ($master)"
+      continue
+    }
+    replace_cell $name $larger
+    incr upsized
+  }
+}
+puts "eco: $upsized drivers upsized for slew"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Repair setup at SS and hold at both corners
-# The hold margin covers the rerouting below. With 10 ps, sign-off read hold up
-# to 5 ps short on port paths after the block was routed again.
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 20
+repair_timing -hold -hold_margin 10
 
 # Buffer the hold endpoints that repair leaves behind
-# repair_timing -hold stops with endpoints short of the margin (RSZ-0064). Each one
-# under 10 ps gets a buffer ahead of its load pin, and the repair runs again.
+# repair_timing -hold stops with endpoints short of the margin (RSZ-0064), and
+# each of those gets a buffer ahead of its load pin. So does every endpoint of an
+# input port under 20 ps, because with 10 ps sign-off read an engine input 1.5 ps
+# short once the block was routed again. A margin of 20 ps for the whole block
+# held 9,045 endpoints and did not finish in 30 minutes.
 set hold_buffer BUFx2_ASAP7_75t_R
 set leftover_count 0
 foreach round {1 2} {
   set endpoints {}
-  foreach path [find_timing_paths -path_delay min -slack_max 10 -group_path_count 500 -endpoint_path_count 1] {
-    lappend endpoints [get_property $path endpoint]
+  foreach path [find_timing_paths -path_delay min -slack_max 20 -group_path_count 5000 -endpoint_path_count 1] {
+    set from_port [expr {[string first / [get_full_name [get_property $path startpoint]]] < 0}]
+    if {$from_port || [get_property $path slack] < 10} {
+      lappend endpoints [get_property $path endpoint]
+    }
   }
   set pins {}
-  foreach pin $endpoints {
+  foreach pin [lsort -unique $endpoints] {
     set setup [get_property $pin slack_max]
     if {[string first / [get_full_name $pin]] >= 0 && (![string is double -strict $setup] || $setup >= 40)} {
       lappend pins $pin
@@ -112,7 +164,7 @@ foreach round {1 2} {
     insert_buffer -buffer_cell $hold_buffer -load_pins [list $pin] \
       -buffer_name eco_hold_$leftover_count -net_name eco_hold_net_$leftover_count
   }
-  repair_timing -hold -hold_margin 20
+  repair_timing -hold -hold_margin 10
   puts "eco: hold round $round, $leftover_count endpoints buffered so far"
 }
 report_corners repaired
