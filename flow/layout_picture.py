@@ -5,6 +5,7 @@ import sys
 import klayout.lay as lay
 
 gds_path, layer_file, png_path = sys.argv[1:4]
+size = int(sys.argv[4]) if len(sys.argv) > 4 else 1600
 
 # Draw the signal metals M1 to M7 and their vias
 # The device layers and the M8 and M9 supply straps would cover the routing.
@@ -21,5 +22,5 @@ while not layer.at_end():
     layer.next()
 view.max_hier()
 view.zoom_fit()
-view.save_image(png_path, 1600, 1600)
+view.save_image(png_path, size, size)
 print(f"picture: {png_path} written")

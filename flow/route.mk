@@ -58,6 +58,7 @@ $(FLOW)/final.gds: $(FLOW)/final.odb $(FLOW)/klayout.lyt flow/stream_gds.py
 	$(call run_step,gds,$(PYTHON_EXE) flow/stream_gds.py $(FLOW)/klayout.lyt $(FLOW)/final.def $@ $(CELL_GDS))
 	$(call route_summary,gds)
 	$(call run_step,picture,$(PYTHON_EXE) flow/layout_picture.py $@ $(ASAP7)/KLayout/asap7.lyp runs/routed.png)
+	$(call run_step,picture_small,$(PYTHON_EXE) flow/layout_picture.py $@ $(ASAP7)/KLayout/asap7.lyp runs/routed_small.png 480)
 	$(call route_summary,picture)
 
 # Insertion delay and skew of each clock at SS, TT and FF
