@@ -83,7 +83,10 @@ First review
      - The flow's SDC leaves ``scan_en`` free; only the sign-off modes hold it.
      - sign-off hold slack in mode ``shift``; scan shift simulation through
        every chain
-     - open
+     - passed: hold in mode ``shift`` met at SS, TT and FF in the clean
+       ``make signoff`` run, after the repair after routing took in the shift
+       mode's port budgets; scan shift through all eight chains of the final
+       netlist
    * - 8
      - The installed ``fakeram_256x128`` model ORs each write into the old
        word: averaging 0x2580 over 0x2A00 stores 0x2F80.
@@ -111,10 +114,11 @@ First review
    * - 11
      - Static IR drop with one source point for each 50 um bump was 2.7%.
      - serious
-     - Sources on the M9 strap segments under each bump; M8 and M9 densest
-       over the RAM columns.
+     - Sources on the M9 strap segments under each bump; M7 straps joined to
+       M6 and M8 at every crossing, M8 and M9 twice as dense.
      - sign-off ``ir`` with those sources
-     - open
+     - passed in the clean ``make signoff`` run, after 2.16% and 2.17% on the
+       first grid
    * - 12
      - A logic budget of 1,150 ps left out clock to output, setup and skew.
      - serious

@@ -651,7 +651,8 @@ These weaknesses are known and not covered:
   set held at some point, as the specification allows.
 - The four-state run reads the RTL after conversion by Yosys, because Icarus
   rejects some of its constructs.
-- Gate-level simulation and the scan shift have run on the synthesized and
-  placed netlists only, not yet on a routed one.
+- The timing models of the views have no arcs for the ports on the control
+  clock, and their setup and hold arcs leave out the derates
+  (doc/integration.rst).
 - Widths of 9 and 10 were measured from idle only; tiles stacked without a
   break at those widths were not simulated, because they are refused.

@@ -154,6 +154,16 @@ and no DRC count exists yet.
      - not routed
      - not routed
      - 9,544 um2
+   * - Clean rebuild with ``make signoff``, repair after routing
+       (`signoff_clean.rst`_, `eco_repair.rst`_)
+     - sign-off, GDS
+     - +15.5 ps, all clocks, modes and corners
+     - not read apart
+     - 0
+     - +3.2 ps
+     - 0
+     - 0 from the router, no deck marker beyond a stock block's
+     - 9,638 um2
 
 From the clock-tree rows on, clocks are propagated through the built tree, repair
 works at SS and FF in one session, and the hold column gives the worse of the two
@@ -239,6 +249,7 @@ Records:
 - `pdn_grid_rework.rst`_
 - `clock_tree_balance.rst`_
 - `eco_repair.rst`_
+- `signoff_clean.rst`_
 
 .. _pdn_stacked_vias.rst: pdn_stacked_vias.rst
 .. _scan_enable_timing.rst: scan_enable_timing.rst
@@ -253,3 +264,4 @@ Records:
 .. _pdn_grid_rework.rst: pdn_grid_rework.rst
 .. _clock_tree_balance.rst: clock_tree_balance.rst
 .. _eco_repair.rst: eco_repair.rst
+.. _signoff_clean.rst: signoff_clean.rst

@@ -10,11 +10,15 @@ yield-approved cell list, with ten 256x128 SRAM macros.
 
 ![Routed design](runs/routed_small.png)
 
-The block is **not signed off**. It is routed at full size with no router
-violation, and its first full sign-off run ended in SIGNOFF FAIL on setup
-and hold by up to 18 ps, slew, two DRC rules of the power grid's vias and IR
-drop (2.17% against 2%). Every miss stands in signoff/pending, and the core
-clock misses its insertion and skew caps by 7 ps and 17 ps.
+The block is **not signed off** yet: the last complete sign-off run ended in
+SIGNOFF FAIL. `make signoff` has rebuilt the block from a clean checkout, and
+every sign-off check passed on the design: setup, hold in both modes at SS, TT and
+FF, slew, DRC, LVS, routing, IR drop and the rest. That run ended in SIGNOFF
+FAIL only because the pending list still held the rows of the first run,
+which sign-off rejects once nothing fails under them. The list is now empty,
+and the verdict of the run after it is in runs/signoff_clean.rst. The own
+checks passed 6 of 6. The RTL is frozen at commit 664f8cb (doc/plan.rst, RTL
+freeze).
 
 ## Targets and results
 
@@ -22,28 +26,30 @@ clock misses its insertion and skew caps by 7 ps and 17 ps.
 |---|---|---|---|
 | Superblock of 512 updates | 3,200 cycles | 2,831 | bench `test=worst` |
 | Block interval, steady state | 800 cycles | 352 | bench `test=workload` |
-| Setup, SS, routed | 0 ps | -17.3 ps (2 endpoints) | full sign-off run |
-| Hold, SS and FF, both modes, routed | 0 ps | -18.1 ps | full sign-off run |
-| Core clock insertion, SS | 350 ps | 357.2 ps | `make check-clocks` |
-| Control clock insertion, SS | 420 ps | 312.3 ps | `make check-clocks` |
-| Skew, core and control, SS | 80 ps | 96.9 ps, 8.4 ps | `make check-clocks` |
-| Static IR drop per rail | 2% | 2.16% VDD, 2.17% VSS | full sign-off run |
-| DRC | no marker beyond a stock block's | 346 (M6.W.2, V7.M7.EN.1) | full sign-off run |
-| LVS, routing, equivalence | clean | clean | full sign-off run |
-| Banned cell instances | 0 | 0 | `make check-cells` |
-| SLVT share | 32% of cells | 4.9% placed, 4.1% routed | `make check-cells` |
+| Setup, SS, routed, both modes | 0 ps | +15.5 ps | clean `make signoff` |
+| Hold, SS, TT and FF, both modes, routed | 0 ps | +3.2 ps | clean `make signoff` |
+| Core clock insertion, SS | 350 ps | 331.1 ps | `make check-clocks`, clean run |
+| Control clock insertion, SS | 420 ps | 289.1 ps | `make check-clocks`, clean run |
+| Skew, core and control, SS, TT, FF | 80 ps | 57.3 ps worst (core, SS), 7.3 ps | `make check-clocks`, clean run |
+| Static IR drop per rail | 2% | within 2% on both rails | clean `make signoff` |
+| DRC | no marker beyond a stock block's | none | clean `make signoff` |
+| LVS, routing, equivalence, slew | clean | clean | clean `make signoff` |
+| Banned cell instances | 0 | 0 | `make check-cells`, final database |
+| SLVT share | 32% of cells | 4.3% | `make check-cells`, final database |
 | Starting utilization | 53% | 53% | `make floorplan` |
 | Core setup after placement, ideal clock | not below -62 ps | -27.9 ps | `make place` |
 | Control setup after placement, ideal clock | not below -125 ps | +560.8 ps | `make place` |
-| Placed cells (no fill, tap, decap) | about 50,000 | 58,770 placed, 72,044 routed | `make place`, sign-off |
+| Placed cells (no fill, tap, decap) | about 50,000 | 58,770 placed, 71,369 final | `make place`, clean run |
 | Coverage, lines and branches | 90% | 100%, 100% | sign-off `coverage` |
 | Mutants caught, all and control | 85%, 70% | 93% (28 of 30), 100% (20 of 20) | sign-off `mutants` |
 
-The bench, placement and sign-off figures come from commit 92cd4e1 (RTL and
-flow scripts through placement), with the routing stages as committed
-after it. The full sign-off run and its record are in
-runs/signoff_first.rst and runs/signoff.csv. RAM timing rests on a typical
-view only, so paths through the RAMs are estimates.
+The routed figures come from `make signoff` in a clean clone, with every
+stage up to detailed routing from commit 97303ee and the repair after routing
+from d460e4e (runs/signoff_clean.rst, figures in runs/signoff.csv). The bench
+figures are from the RTL at 664f8cb. RAM timing and power rest on a typical
+view only, so paths through the RAMs and the IR drop are estimates. The block
+is 43% over the planned 50,000 cells, mostly in flops and hold buffers, with
+`LANES` at its minimum of 4 (doc/plan.rst, Size and LANES).
 
 ## Tools
 
@@ -63,8 +69,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` needs the Debian package
 | `make model` | The two Murphi models of the slot ring and the update pipeline. |
 | `make place` | Cell list, synthesis, floorplan, scan, power grid, placement. |
 | `make ci-flow` | The flow through global placement with its checks and `signoff run --early`. |
-| `make route`, `make gds` | Clock tree, repair, routing, fill, final netlist and GDS. |
-| `make signoff` | Every stage to GDS, the sign-off command and the own checks. |
+| `make route`, `make gds` | Clock tree, repair, routing, repair after routing, fill, final netlist and GDS. |
+| `make views`, `make check-views` | The abstract and one timing model a corner, and their read-back. |
+| `make signoff` | Every stage to GDS and the views, the sign-off command and the own checks. It takes about three hours on 8 threads. |
 | `make check-cells`, `make check-clocks`, `make scan-shift` | Own checks: banned cells and SLVT share, insertion delay and skew, scan shift. |
 
 Results go to `build/`, which you may link to a cache folder.
