@@ -117,8 +117,8 @@ First review
      - Sources on the M9 strap segments under each bump; M7 straps joined to
        M6 and M8 at every crossing, M8 and M9 twice as dense.
      - sign-off ``ir`` with those sources
-     - passed in the clean ``make signoff`` run, after 2.16% and 2.17% on the
-       first grid
+     - passed in the clean ``make signoff`` run with 0.55% and 0.66%, after
+       2.16% and 2.17% on the first grid
    * - 12
      - A logic budget of 1,150 ps left out clock to output, setup and skew.
      - serious

@@ -156,7 +156,7 @@ and no DRC count exists yet.
      - 9,544 um2
    * - Clean rebuild with ``make signoff``, repair after routing
        (`signoff_clean.rst`_, `eco_repair.rst`_)
-     - sign-off, GDS
+     - SIGNOFF PASS, GDS
      - +15.5 ps, all clocks, modes and corners
      - not read apart
      - 0

@@ -77,5 +77,7 @@ stock block's:
            fail pending/rule/M6.W.2: nothing fails under the pending row mds:drc:rule/M6.W.2: remove the row
            fail pending/rule/V7.M7.EN.1: nothing fails under the pending row mds:drc:rule/V7.M7.EN.1: remove the row
 
-The two pending rows were removed. The static drop on the committed grid is
-judged by the full sign-off run (run table).
+The two pending rows were removed. On the committed grid, the clean sign-off
+run (runs/signoff_clean.rst) read a static drop of 0.55% on VDD and 0.66% on
+VSS, against 2.16% and 2.17% on the first grid, and again no deck marker beyond
+a stock block's.

@@ -1,16 +1,16 @@
 name,figure,value
 mds,bench_sb_cycles,2831
 mds,bench_sb_interval,352
-mds,cell_area_um2,9678.8
+mds,cell_area_um2,9638.12
 mds,core_area_um2,40005.7
 mds,die_area_um2,41752.5
 mds,excepted_endpoints,4
 mds,exceptions,6
-mds,hold_slack_ns,-0.018108
+mds,hold_slack_ns,0.003157
 mds,max_delays_ns,1.25
 mds,period_ns,1.25
-mds,power_mw,76.9078
-mds,setup_slack_ns,-0.017325
+mds,power_mw,77.4539
+mds,setup_slack_ns,0.01545
 mds,synth_cells,55014
 mds,timed_endpoints,44986
-mds,wire_length_um,653384
+mds,wire_length_um,645073

@@ -93,4 +93,52 @@ The four-state run, the scan shift through all eight chains of the final
 netlist, the floorplan and scan targets and the views' read-back passed as
 well. The pending list was then emptied (commit e7c5439) and ``make signoff``
 was run once more in the same clone, where every target was up to date, so
-only the sign-off command and the own checks ran. Its verdict is below.
+only the sign-off command and the own checks ran:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 634 s
+   PASS  electrical   13 of 13 items passed, 632 s
+   PASS  ir           2 of 2 items passed, 1425 s
+   PASS  drc          3 of 3 items passed, 1551 s
+   SIGNOFF PASS mds: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   own checks: 6 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First sign-off run
+     - Clean rebuild
+   * - Setup slack, worst over modes and corners
+     - -17.3 ps
+     - +15.5 ps
+   * - Hold slack, worst over modes and corners
+     - -18.1 ps
+     - +3.2 ps
+   * - Worst slew
+     - 351 ps (limit 320)
+     - within the limit
+   * - DRC markers beyond a stock block's
+     - 346
+     - 0
+   * - Static IR drop, VDD and VSS
+     - 2.16%, 2.17%
+     - 0.55%, 0.66%
+   * - core_clk insertion and skew at SS
+     - 357.2 ps, 96.9 ps
+     - 331.1 ps, 57.3 ps
+   * - Cells, cell area
+     - 72,044, 9,679 um2
+     - 71,369, 9,638 um2
+   * - Power (``test=workload``, TT)
+     - 76.9 mW
+     - 77.5 mW
+   * - Signal wire
+     - 653,384 um
+     - 645,073 um
+
+The worst drop now lies at the working-set RAM of unit 0 (VDD, 3.86 mV) and
+at an east-edge output buffer (VSS, 4.61 mV). Sign-off's port skew reads
+25.8 ps at most against 62.5 ps. The figures are recorded in
+runs/signoff.csv.
