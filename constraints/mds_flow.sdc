@@ -22,3 +22,10 @@ set scan [at_mean_arrival scan_clk]
 set_input_delay -max 2500 {*}$scan -add_delay [get_ports scan_en]
 set_input_delay -min 0 {*}$scan -add_delay [get_ports scan_en]
 set_false_path -from [get_ports scan_en] -to [get_clocks {core_clk ctrl_clk}]
+
+# Shift-mode port budgets
+# They count from the shift clock's mean arrival, so they are read once the tree
+# is built, by every repair stage from the tree on.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  source constraints/mds_shift_ports.sdc
+}

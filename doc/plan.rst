@@ -441,11 +441,46 @@ Every engine, frame-context and AXI port has a flop at the pin.
 Floorplan
 ---------
 
-The die follows from 53% starting utilization. The first plan took about
-6,600 um2 of cells (some 7,500 flops, most of them scan flops of 0.36 um2)
-and 14,045 um2 of macros (ten macros of 16.72 um by 84 um), which gives
-about 39,000 um2, a die of about 198 um square. The floorplan scripts derive
-every coordinate from the die that the first synthesis gives.
+The outline follows from 53% starting utilization, near square. The first
+plan took about 6,600 um2 of cells (some 7,500 flops, most of them scan flops
+of 0.36 um2) and 14,045 um2 of macros, which gave about 39,000 um2. The
+floorplan script derives the outline from the frozen RTL's synthesized netlist
+as follows, and every other coordinate from the outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Quantity
+     - Rule
+     - Value
+   * - Synthesized cell area
+     - from the netlist
+     - 7,119 um2
+   * - Macro area
+     - ten macros of 16.72 um by 84 um
+     - 14,045 um2
+   * - Core area at 53%
+     - (7,119 + 14,045) / 0.53
+     - 39,932 um2
+   * - Core height
+     - square root, up to a step of 2.16 um
+     - 200.88 um
+   * - Core width
+     - core area over height, up to a step of 0.432 um
+     - 199.15 um
+   * - Die
+     - core with a margin of 2.16 um on every side
+     - 203.47 um by 205.20 um
+   * - Die area
+     - at most 42,000 um2 by the specification's outline goal
+     - 41,752 um2
+
+The height steps keep the RAM pins on M4 tracks, and the width steps are a
+multiple of the site width and the M5 pitch. The core must also hold two RAM
+rows of 84 um and the band of at least 14 um between them (182 um), which the
+square root already exceeds. Sign-off reads the die area from the final
+database as ``die_area_um2``.
 
 .. list-table::
    :header-rows: 1

@@ -21,8 +21,7 @@ set ::clock_tree_built 1
 read_constraints $flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+report_stage_slack "repaired: before repair" {SS FF}
 
 # Repair slew and capacitance, then setup at SS
 repair_design
@@ -44,12 +43,7 @@ write_db $build_dir/cts_repaired.odb
 
 # Report both corners
 estimate_parasitics -placement
-foreach corner {SS FF} {
-  foreach side {max min} {
-    set path [find_timing_paths -path_delay $side -corner $corner -sort_by_slack]
-    puts [format "repaired: %s worst %s slack %.1f ps" $corner $side [get_property [lindex $path 0] slack]]
-  }
-}
+report_stage_slack "repaired: after repair" {SS FF}
 report_tns
 report_checks -path_delay max -corner SS -group_path_count 5 -digits 1 > $report_dir/cts_repaired_setup.rpt
 report_checks -path_delay min -corner FF -group_path_count 5 -digits 1 > $report_dir/cts_repaired_hold.rpt

@@ -51,12 +51,7 @@ write_db $build_dir/global_routed.odb
 
 # Report timing on global-route parasitics
 estimate_parasitics -global_routing
-foreach corner {SS FF} {
-  foreach side {max min} {
-    set path [find_timing_paths -path_delay $side -corner $corner -sort_by_slack]
-    puts [format "global route: %s worst %s slack %.1f ps" $corner $side [get_property [lindex $path 0] slack]]
-  }
-}
+report_stage_slack "global route" {SS FF}
 report_tns
 report_checks -path_delay max -corner SS -group_path_count 5 -digits 1 > $report_dir/global_route_setup.rpt
 report_checks -path_delay min -corner FF -group_path_count 5 -digits 1 > $report_dir/global_route_hold.rpt

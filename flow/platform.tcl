@@ -122,3 +122,24 @@ proc connect_supplies {} {
     error "supplies: [llength $unconnected] supply pins on no net: [lrange $unconnected 0 9]"
   }
 }
+
+# Print the worst setup, hold and shift-mode hold slack at each loaded corner
+# Shift-mode paths are those captured on the shift clock: the chains and the
+# shift budgets of the ports. Each search frees the paths of the one before, so
+# every slack is read before the next search.
+proc worst_path {args} {
+  set path [lindex [find_timing_paths {*}$args -sort_by_slack] 0]
+  if {$path eq ""} {
+    error "timing: no path for find_timing_paths $args"
+  }
+  return [list [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+}
+proc report_stage_slack {label corners} {
+  foreach corner $corners {
+    set setup [worst_path -path_delay max -corner $corner]
+    set hold [worst_path -path_delay min -corner $corner]
+    set shift [worst_path -path_delay min -corner $corner -to [get_clocks scan_clk]]
+    puts [format "%s: %s worst setup %.1f ps, hold %.1f ps, shift-mode hold %.1f ps (%s)" $label $corner \
+      [lindex $setup 0] [lindex $hold 0] [lindex $shift 0] [lindex $shift 1]]
+  }
+}

@@ -18,14 +18,14 @@ $(FLOW)/cts.odb: $(FLOW)/placed.odb flow/cts.tcl
 	$(call run_step,cts,$(OPENROAD) flow/cts.tcl)
 	$(call route_summary,cts)
 
-$(FLOW)/cts_repaired.odb: $(FLOW)/cts.odb flow/cts_repair.tcl
+$(FLOW)/cts_repaired.odb: $(FLOW)/cts.odb flow/cts_repair.tcl constraints/mds_shift_ports.sdc
 	$(call run_step,cts_repair,$(OPENROAD) flow/cts_repair.tcl)
 	$(call route_summary,cts_repair)
 
 # Global and detailed routing
 route: $(FLOW)/routed.odb
 
-$(FLOW)/global_routed.odb: $(FLOW)/cts_repaired.odb flow/global_route.tcl
+$(FLOW)/global_routed.odb: $(FLOW)/cts_repaired.odb flow/global_route.tcl constraints/mds_shift_ports.sdc
 	$(call run_step,global_route,$(OPENROAD) flow/global_route.tcl)
 	$(call route_summary,global_route)
 
@@ -36,7 +36,7 @@ $(FLOW)/routed.odb: $(FLOW)/global_routed.odb flow/detail_route.tcl
 # Repair on the extracted wires, then route the block again
 eco: $(FLOW)/eco.odb
 
-$(FLOW)/eco.odb: $(FLOW)/routed.odb flow/eco.tcl constraints/mds_eco.sdc
+$(FLOW)/eco.odb: $(FLOW)/routed.odb flow/eco.tcl constraints/mds_shift_ports.sdc
 	$(call run_step,eco,$(OPENROAD) flow/eco.tcl)
 	$(call route_summary,eco)
 
