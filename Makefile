@@ -124,12 +124,30 @@ check-cells-fault: $(CHECK_CELLS_DATABASE) $(FLOW)/cells/dont_use.txt
 	  echo "check-cells: the faulty copy fails as it must"; \
 	fi
 
+# Cell count by class and unit, and where the hold buffers sit
+COUNT_DATABASE ?= $(FLOW)/final.odb
+COUNT_FAULT_DATABASE ?= $(FLOW)/placed.odb
+COUNT_FAULT_DIR ?= build/count_cells_fault
+.PHONY: count-cells count-cells-fault
+count-cells: $(COUNT_DATABASE) $(FLOW)/cells/dont_use.txt $(LIBS)
+	CHECK_DATABASE=$(COUNT_DATABASE) $(OPENROAD) scripts/count_cells.tcl
+
+# The count must fail on a copy with one instance of a master outside every class
+count-cells-fault: $(COUNT_FAULT_DATABASE) $(FLOW)/cells/dont_use.txt $(LIBS)
+	@mkdir -p $(COUNT_FAULT_DIR)
+	FAULT_SOURCE=$(COUNT_FAULT_DATABASE) FAULT_TARGET=$(COUNT_FAULT_DIR)/unclassified.odb $(OPENROAD) tests/faults/count_cells_unclassified.tcl
+	@if CHECK_DATABASE=$(COUNT_FAULT_DIR)/unclassified.odb $(OPENROAD) scripts/count_cells.tcl; then \
+	  echo "count-cells: the faulty copy passed"; exit 1; \
+	else \
+	  echo "count-cells: the faulty copy fails as it must"; \
+	fi
+
 # Sign-off's function checks at every landing
 ci-function:
 	signoff run signoff/mds.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
 
 # Everything that CI runs, with a count of passed and failed steps at the end
-CI_STEPS := ci-function four-state ci-flow ci-cells
+CI_STEPS := ci-function four-state unit-checks ci-flow ci-cells
 ci-cells:
 	$(MAKE) check-cells FLOW=$(CI_FLOW) CHECK_CELLS_DATABASE=$(CI_FLOW)/stitched.odb
 
@@ -147,8 +165,8 @@ ci:
 # sign-off command in both modes at SS, TT and FF, and the own scripts on the
 # final database. It takes hours.
 SIGNOFF_OUT := build/signoff/mds
-OWN_CHECKS := four-state scan-shift check-flow check-cells check-clocks check-views
-OWN_CHECK_FILES := SCAN_DATABASE=$(FLOW)/final.odb CHECK_CELLS_DATABASE=$(FLOW)/final.odb
+OWN_CHECKS := four-state unit-checks scan-shift check-flow check-cells count-cells check-clocks check-views
+OWN_CHECK_FILES := SCAN_DATABASE=$(FLOW)/final.odb CHECK_CELLS_DATABASE=$(FLOW)/final.odb COUNT_DATABASE=$(FLOW)/final.odb
 .PHONY: signoff
 signoff: $(FLOW)/final.gds views
 	@status=0; \

@@ -674,12 +674,27 @@ targets (``make check-flow``), and banned cells and the SLVT share
 (``make check-cells``). Each is planted with a fault under ``tests/faults``
 that it catches, which sign-off's ``faults`` check repeats.
 
+The unit checks (``make unit-checks``) wrap the testbench in a top level that
+watches each row context unit from inside the design and repeat every run.
+They expect exactly one copy pulse in every superblock, whatever its source,
+and a start that reaches a unit only in its idle phase. Two faults under
+``tests/faults`` fail them, one for each check, and sign-off's ``faults``
+check repeats both. The sign-off command cannot run these checks itself,
+because its bench may not reach inside the design and its mutant runs
+simulate a flattened netlist, in which the unit's internal names are gone.
+
 These weaknesses are known and not covered:
 
-- Two mutants survive in ``mds_row_ctx``: the copy pulse of a superblock
-  that reads only its own set, and the idle test of the start, which the
-  scheduler never exercises because it starts only idle units. Neither is
-  visible at the block's ports.
+- Two mutants in ``mds_row_ctx`` survive the sign-off mutant run, and
+  neither is visible at the block's ports. The first drops the copy pulse of
+  a superblock that reads only its own set. The scheduler reads the copy
+  pulse only in a tile's first superblock, and a unit in the first row never
+  releases a slot, so no port changes. The unit checks catch it. The second
+  lets a start be taken in the fetch phase as well as in idle. The scheduler
+  starts a unit only after the done of its previous superblock, so no
+  simulation of the block reaches that case, and the unit checks assert
+  that invariant instead. No formal proof of the invariant was run, and
+  sign-off's own proof attempts on both mutants ran out of time.
 - ``SB_CYCLES`` saturation at 65,535 is not simulated, because it would add
   about 66,000 cycles to every run.
 - A readback of a running unit is checked only to return a word that the

@@ -1,12 +1,16 @@
 Runs
 ====
 
-Every run below is at the SS corner (0.63 V, 100 C) with 5% OCV and the
-specification's uncertainty, with ideal clocks, since no clock tree is built yet.
-Slack is from placement wire estimates, before routing, so it is an estimate. The
-RAM timing rests on the typical-only ``fakeram_256x128`` view. No run has reached
-routing, so the overflow column gives the global placer's final density overflow
-and no DRC count exists yet.
+The table holds every run that decided something, from the first placement to the
+clean sign-off runs. Figures are at the SS corner (0.63 V, 100 C) with 5% OCV
+and the specification's uncertainty unless a cell names another corner. Placement
+rows use ideal clocks and placement wire estimates. From the clock-tree rows on,
+clocks propagate through the built tree. Routed rows are read on extracted
+parasitics, and sign-off rows come from the sign-off command on the final
+database, one corner at a time. Every figure on a RAM path rests on the
+typical-only ``fakeram_256x128`` view, so it is an estimate. The overflow column
+gives the global placer's final density overflow on placement rows and the global
+router's overflow on later rows.
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +175,10 @@ corners. The WNS column then gives the worst setup slack over all clocks, since
 these runs reported no slack by clock until routing. The routed row is read on
 the extracted parasitics, one corner per session.
 
-The last placed run is the reference for the RTL owners. Its failing paths all run
+Placement reference
+-------------------
+
+The last placed run before the RTL freeze is the reference for the RTL owners. Its failing paths all run
 from ``u_unit2/bypass`` to ``u_unit2/pending_data``: the bypass register drives
 about 60 loads through a buffer (210 ps before the first gate), then the
 held-word select, the adaptation's ripple carry (six MAJ cells) and the write
@@ -206,7 +213,7 @@ orange, the slots purple and the shared units and top-level pipelines green.
 .. image:: placed.png
    :width: 500
 
-Run time of each stage on 8 threads (the last run):
+Run time of each placement stage on 8 threads (the last placed run):
 
 .. list-table::
    :header-rows: 1
@@ -234,7 +241,8 @@ after the timing-driven placement. Two timing-driven repairs inside global place
 quarter hour. CI therefore places for wirelength only, in a folder of its own,
 since it judges constraints, macros, supplies and taps and not slack.
 
-Records:
+Records
+-------
 
 - `pdn_stacked_vias.rst`_
 - `scan_enable_timing.rst`_

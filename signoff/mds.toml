@@ -57,6 +57,16 @@ command = "make four-state"
 says = "FOUR-STATE FAIL"
 
 [[fault]]
+patch = "tests/faults/unit_copy_own_mode.patch"
+command = "make unit-checks"
+says = "copy pulses in a superblock"
+
+[[fault]]
+patch = "tests/faults/sched_start_busy_unit.patch"
+command = "make unit-checks"
+says = "start in phase"
+
+[[fault]]
 name = "banned_cell"
 build = "FAULT_SOURCE=build/flow/placed.odb FAULT_TARGET=build/flow/placed.odb openroad -no_init -exit tests/faults/banned_cell.tcl"
 command = "CHECK_DATABASE=build/flow/placed.odb CHECK_CELL_LISTS=build/flow/cells openroad -no_init -exit scripts/check_cells.tcl"
