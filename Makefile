@@ -107,6 +107,7 @@ include tb/bench.mk
 include model/murphi/model.mk
 include tests/scan/scan.mk
 -include flow/route.mk
+-include flow/handoff.mk
 
 # Approved cells and SLVT share on a placed database
 CHECK_CELLS_DATABASE ?= $(FLOW)/placed.odb
@@ -161,20 +162,33 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Full sign-off from the sources: every stage to GDS and the hand-off views, the
+# Full sign-off from the sources: every stage to GDS, the hand-off set, the
 # sign-off command in both modes at SS, TT and FF, and the own scripts on the
 # final database. It takes hours.
+# The hand-off views are written three corners at a time, and the own checks run
+# beside the sign-off command, each with its log under build/own_checks.
 SIGNOFF_OUT := build/signoff/mds
-OWN_CHECKS := four-state unit-checks scan-shift check-flow check-cells count-cells check-clocks check-views
+OWN_OUT := build/own_checks
+OWN_CHECKS := four-state unit-checks scan-shift check-flow check-cells count-cells check-clocks check-views \
+	check-handoff check-handoff-fault
 OWN_CHECK_FILES := SCAN_DATABASE=$(FLOW)/final.odb CHECK_CELLS_DATABASE=$(FLOW)/final.odb COUNT_DATABASE=$(FLOW)/final.odb
 .PHONY: signoff
-signoff: $(FLOW)/final.gds views
-	@status=0; \
+signoff: $(FLOW)/final.gds
+	$(MAKE) --no-print-directory -j 3 VIEW_THREADS=4 HANDOFF_THREADS=4 views handoff
+	@rm -rf $(OWN_OUT); mkdir -p $(OWN_OUT); \
+	( for check in $(OWN_CHECKS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$check $(OWN_CHECK_FILES) > $(OWN_OUT)/$$check.log 2>&1; then result=passed; else result=FAILED; fi; \
+	    echo "signoff: $$check $$result in $$(( $$(date +%s) - start )) s"; \
+	  done > $(OWN_OUT)/summary.txt ) & own=$$!; \
+	status=0; \
 	signoff run signoff/mds.toml -j 8 --record --out $(SIGNOFF_OUT) || status=1; \
-	passed=0; failed=0; \
-	for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check $(OWN_CHECK_FILES); then passed=$$((passed + 1)); echo "signoff: $$check passed"; \
-	  else failed=$$((failed + 1)); status=1; echo "signoff: $$check FAILED"; fi; \
-	done; \
+	wait $$own; \
+	cat $(OWN_OUT)/summary.txt; \
+	passed=$$(grep -c ' passed in ' $(OWN_OUT)/summary.txt); \
+	failed=$$(( $(words $(OWN_CHECKS)) - passed )); \
+	test $$failed -eq 0 || status=1; \
 	echo "own checks: $$passed passed, $$failed failed"; \
+	python3 scripts/timing_summary.py $(SIGNOFF_OUT) > build/signoff/timing_summary.txt || status=1; \
+	cat build/signoff/timing_summary.txt; \
 	exit $$status

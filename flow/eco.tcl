@@ -2,10 +2,11 @@
 
 source flow/platform.tcl
 
-# Read the slow and fast corners
-define_corners SS FF
+# Read the slow, typical and fast corners
+set corners {SS TT FF}
+define_corners {*}$corners
 suppress_message STA 1212
-foreach corner {SS FF} {
+foreach corner $corners {
   foreach lib [corner_libs $corner] {
     read_liberty -corner $corner $lib
   }
@@ -16,25 +17,30 @@ set_wire_parasitics
 set_flow_dont_use
 set block [ord::get_db_block]
 
+# Set the router's wires aside
+# Extraction rewrites every wire it reads into one ordered path and drops the
+# router's patch rectangles. On such wires the router's first pass reported
+# close to a million violations. Each net therefore gets a copy for extraction,
+# and the untouched nets get their own wires back before routing.
+set router_wires {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  set wire [$net getWire]
+  $wire detach
+  [odb::dbWire_create $net] append $wire
+  dict set router_wires [$net getName] $wire
+}
+puts "eco: [dict size $router_wires] routed nets set aside before extraction"
+
 # Extract the routed wires
-# ASAP7 has one set of extraction rules, so both corners read the same SPEF.
+# ASAP7 has one set of extraction rules, so every corner reads the same SPEF.
 define_process_corner -ext_model_index 0 X
 proc extract_routed {path} {
-  global platform_dir
+  global platform_dir corners
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $path
-  foreach corner {SS FF} {
+  foreach corner $corners {
     read_spef -corner $corner $path
-  }
-}
-
-# Print the worst setup and hold slack at each corner
-proc report_corners {label} {
-  foreach corner {SS FF} {
-    foreach side {max min} {
-      set path [find_timing_paths -path_delay $side -corner $corner -sort_by_slack]
-      puts [format "eco: %s, %s worst %s slack %.1f ps" $label $corner $side [get_property [lindex $path 0] slack]]
-    }
   }
 }
 
@@ -54,15 +60,29 @@ est::set_parasitics_src detailed_routing
 # only once the tree has its extracted delays.
 set ::clock_tree_built 1
 read_constraints $flow_sdc
-read_constraints constraints/mds_eco.sdc
 set_propagated_clock [all_clocks]
-report_corners extracted
+report_stage_slack "eco: extracted" $corners
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Record every cell before repair
+# Record every cell and the pins of every net before repair
 set cells_before {}
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set nets_before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set nets_before [$net getName] [net_pins $net]
 }
 
 # Check the routed placement
@@ -129,7 +149,7 @@ for {set round 0} {$round < 3} {incr round} {
 puts "eco: $upsized drivers upsized for slew"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Repair setup at SS and hold at both corners
+# Repair setup at SS and hold at every corner
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 10
 
@@ -167,7 +187,7 @@ foreach round {1 2} {
   repair_timing -hold -hold_margin 10
   puts "eco: hold round $round, $leftover_count endpoints buffered so far"
 }
-report_corners repaired
+report_stage_slack "eco: repaired" $corners
 
 # Legalize with the unchanged cells locked
 # Only new and resized cells may move. Locked cells go back to PLACED afterwards,
@@ -188,29 +208,148 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Route the new nets
+# Find the nets whose pins changed or moved
+# These are the nets on every new, resized, moved or turned cell, and every net
+# that is new or has other pins than before (split nets, tie nets).
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    dict set changed $name 1
+  }
+}
+
+# Give the untouched nets their own wires back
+set kept 0
+dict for {name wire} $router_wires {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [dict exists $changed $name]} {
+    odb::dbWire_destroy $wire
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  $wire attach $net
+  incr kept
+}
+
+# Remove the wires of the changed nets
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [llength $locked] cells held in place, [dict size $changed] nets to route, $kept nets keep their wires"
+
+# Route the changed nets globally
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 write_db $build_dir/eco_placed.odb
 
-# Remove every wire and route again from the guides
-# With the untouched wires kept, the router's first pass reported 933,456
-# violations at 30%, against 3,950 with every wire removed.
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr cleared
+# Route in detail in a session of its own
+# The router keeps its own copy of the design for the whole session, so wires
+# removed after a failed attempt would still be seen. Each attempt therefore
+# runs in a new process on eco_placed.odb, removes the wires of the nets it is
+# given (every wire for a full route), and writes eco.odb and eco.spef only when
+# the router ends with no violation. The attempt's log is returned.
+proc route_attempt {name clear} {
+  global build_dir
+  set script $build_dir/eco_route_$name.tcl
+  file mkdir $build_dir/logs
+  set log $build_dir/logs/eco_route_$name.log
+  set channel [open $script w]
+  puts $channel "set clear [list $clear]"
+  puts $channel {
+    source flow/platform.tcl
+    read_db $build_dir/eco_placed.odb
+    set_thread_count $threads
+    set block [ord::get_db_block]
+    set cleared 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+      if {$clear eq "all" || [$net getName] in $clear} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    puts "eco: route attempt clears the wires of $cleared nets"
+    set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock M5-$clock_max_layer
+    if {[catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]} {
+      puts "eco: route attempt failed: $message"
+      exit 1
+    }
+    set violations [drt::detailed_route_num_drvs]
+    puts "eco: route attempt left $violations violations"
+    if {$violations != 0} {
+      exit 1
+    }
+    write_db $build_dir/eco.odb
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build_dir/eco.spef
+    puts "eco: route attempt clean"
+  }
+  close $channel
+  if {[catch {exec openroad -no_init -exit $script |& tee $log >@ stdout} message]} {
+    puts "eco: route attempt $name ended with: [string range $message 0 200]"
+  }
+  if {![file exists $log]} {
+    error "eco: route attempt $name wrote no log"
+  }
+  set channel [open $log r]
+  set text [read $channel]
+  close $channel
+  return $text
 }
-puts "eco: [llength $locked] cells held in place, $cleared nets to route again"
 
-# Route in detail
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
-
-write_db $build_dir/eco.odb
-
-# Count the DRC markers that the router leaves in the database
-set markers 0
-foreach category [$block getMarkerCategories] {
-  incr markers [llength [$category getAllMarkers]]
+# Route the changed nets on the kept wires
+# The router can stop with DRT-1231 on a pin of an untouched net. That net then
+# loses its wire as well, and the route runs once more, before the stage falls
+# back to routing the whole block again.
+file delete -force $build_dir/eco.odb $build_dir/eco.spef
+set clear {}
+set path ""
+foreach attempt {incremental incremental_retry} {
+  set text [route_attempt $attempt $clear]
+  if {[string match "*eco: route attempt clean*" $text]} {
+    set path $attempt
+    break
+  }
+  if {![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $text -> inst_name pin_name]} break
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} break
+  set net [[$inst findITerm $pin_name] getNet]
+  if {$net eq "NULL" || [$net isSpecial]} break
+  lappend clear [$net getName]
+  puts "eco: DRT-1231 on $inst_name/$pin_name, net [$net getName] loses its wire too"
 }
-puts "eco: $markers DRC markers in the database"
+
+# Route the whole block again from the guides
+if {$path eq ""} {
+  puts "eco: incremental route did not end clean, routing the whole block again"
+  set text [route_attempt full all]
+  if {![string match "*eco: route attempt clean*" $text]} {
+    error "eco: the full route did not end clean"
+  }
+  set path full
+}
+puts "eco: path taken: $path"
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/eco.spef
+}
+
+# Time the final wires
+report_stage_slack "eco: rerouted" $corners
+report_check_types -max_slew -max_capacitance -max_fanout -violators

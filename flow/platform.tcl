@@ -8,6 +8,12 @@ file mkdir $report_dir
 set design mds
 set threads 8
 
+# Take another thread count for a side experiment
+# Every build of record runs at 8 threads, since routing results depend on it.
+if {[info exists ::env(FLOW_THREADS)]} {
+  set threads $::env(FLOW_THREADS)
+}
+
 # Liberty per corner (SS, TT, FF), unpacked into the build area by make
 set families {AO 211120 OA 211120 INVBUF 220122 SIMPLE 211120 SEQ 220123}
 proc corner_libs {corner} {

@@ -123,50 +123,55 @@ if {$master eq "NULL"} {
 }
 
 # Read each timing view back and compare its ports with the abstract
+# Every corner has a late model and an early one for hold at the chip.
 foreach corner $corners {
-  set path $view_dir/mds_$corner.lib
-  puts "views: reading $path"
-  if {![file exists $path] || [catch {read_liberty $path} message]} {
-    lappend failures "$path does not read"
-    set views($corner) {}
-    continue
-  }
-  lassign [read_arcs $path] library arcs
-  set views($corner) $arcs
-  set cell [get_lib_cells -quiet $library/mds]
-  if {$library ne "mds_$corner"} {
-    lappend failures "$path holds library $library"
-  }
-  if {$cell eq ""} {
-    lappend failures "$path has no cell mds"
-  }
-  set missing {}
-  foreach name $lef_pins {
-    if {![dict exists $arcs $name]} {
-      lappend missing $name
+  foreach model [list mds_$corner mds_${corner}_early] {
+    set path $view_dir/$model.lib
+    puts "views: reading $path"
+    if {![file exists $path] || [catch {read_liberty $path} message]} {
+      lappend failures "$path does not read"
+      set views($model) {}
+      continue
     }
-  }
-  set extra {}
-  foreach name [dict keys $arcs] {
-    if {$name ni $lef_pins} {
-      lappend extra $name
+    lassign [read_arcs $path] library arcs
+    set views($model) $arcs
+    set cell [get_lib_cells -quiet $library/mds]
+    if {$library ne $model} {
+      lappend failures "$path holds library $library"
     }
-  }
-  puts "views: $corner library $library, [dict size $arcs] pins, [llength $missing] abstract pins missing, [llength $extra] pins not in the abstract"
+    if {$cell eq ""} {
+      lappend failures "$path has no cell mds"
+    }
+    set missing {}
+    foreach name $lef_pins {
+      if {![dict exists $arcs $name]} {
+        lappend missing $name
+      }
+    }
+    set extra {}
+    foreach name [dict keys $arcs] {
+      if {$name ni $lef_pins} {
+        lappend extra $name
+      }
+    }
+    puts "views: $model library $library, [dict size $arcs] pins, [llength $missing] abstract pins missing, [llength $extra] pins not in the abstract"
 
-  # Count the pins without any arc by bus
-  # Tied outputs and held inputs have none. Ports on a generated clock have none
-  # either, because the model relates arcs to clock ports only.
-  set untimed {}
-  dict for {name pin_arcs} $arcs {
-    if {![llength $pin_arcs]} {
-      dict incr untimed [regsub {\[\d+\]$} $name ""]
+    # Count the pins without any arc by bus
+    # Tied outputs, unread inputs and the held scan enable have none. Whether
+    # every port that the constraints time has its arcs is checked against flat
+    # timing, one corner a session.
+    set untimed {}
+    dict for {name pin_arcs} $arcs {
+      if {![llength $pin_arcs]} {
+        dict incr untimed [regsub {\[\d+\]$} $name ""]
+      }
+    }
+    puts "views: $model pins without a timing arc: [tcl::mathop::+ 0 {*}[dict values $untimed]], by bus: $untimed"
+    if {[llength $missing] || [llength $extra]} {
+      lappend failures "$path and the abstract differ in pins: [lrange [concat $missing $extra] 0 9]"
     }
   }
-  puts "views: $corner pins without a timing arc: [tcl::mathop::+ {*}[dict values $untimed]], by bus: $untimed"
-  if {[llength $missing] || [llength $extra]} {
-    lappend failures "$path and the abstract differ in pins: [lrange [concat $missing $extra] 0 9]"
-  }
+  set views($corner) $views(mds_$corner)
 }
 
 # Show the clock, one output and one input at every corner
@@ -230,5 +235,5 @@ if {[llength $failures]} {
   }
   exit 1
 }
-puts "views: PASS, the abstract and the SS, TT and FF views read back in order"
+puts "views: PASS, the abstract and the late and early SS, TT and FF models read back in order"
 exit 0
