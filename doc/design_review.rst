@@ -83,10 +83,10 @@ First review
      - The flow's SDC leaves ``scan_en`` free; only the sign-off modes hold it.
      - sign-off hold slack in mode ``shift``; scan shift simulation through
        every chain
-     - passed: hold in mode ``shift`` met at SS, TT and FF in the clean
-       ``make signoff`` run, after the repair after routing took in the shift
-       mode's port budgets; scan shift through all eight chains of the final
-       netlist
+     - passed: hold in mode ``shift`` met at SS, TT and FF (+3.1 ps at FF)
+       in the uninterrupted ``make signoff`` at f9bbd98, whose repair stages
+       read the shift mode's port budgets from the clock tree on; scan shift
+       through all eight chains of the final netlist
    * - 8
      - The installed ``fakeram_256x128`` model ORs each write into the old
        word: averaging 0x2580 over 0x2A00 stores 0x2F80.
@@ -117,8 +117,8 @@ First review
      - Sources on the M9 strap segments under each bump; M7 straps joined to
        M6 and M8 at every crossing, M8 and M9 twice as dense.
      - sign-off ``ir`` with those sources
-     - passed in the clean ``make signoff`` run with 0.55% and 0.66%, after
-       2.16% and 2.17% on the first grid
+     - passed in the uninterrupted ``make signoff`` at f9bbd98 with 0.55%
+       and 0.66%, after 2.16% and 2.17% on the first grid
    * - 12
      - A logic budget of 1,150 ps left out clock to output, setup and skew.
      - serious

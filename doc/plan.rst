@@ -136,8 +136,161 @@ only shortens the fetch of a first column, which never sets the superblock
 time. Both builds exceed the planned 50,000, mostly in flops: the plan
 counted about 7,500, and each unit holds about 1,700, with 1,700 more in the
 above-context store's port and data registers. The placed figures come from
-the placement runs in runs/README.rst, before the clock tree and hold repair,
-which add about 7,000 hold buffers for the SRAM inputs.
+the placement runs in runs/README.rst, before the clock tree and hold repair.
+
+``make count-cells`` counts the final database by class and, where the names
+allow, by unit. Synthesis flattens the design, so a cell keeps its unit only
+when it is a register, a RAM or a cell named after a unit's net. The table
+below is from the clean ``make signoff`` run at f9bbd98. No logic is added
+or removed to reach a size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Class
+     - Instances
+     - Area (um2)
+   * - Scan flops
+     - 9,999
+     - 3,646.9
+   * - Clock gates
+     - 119
+     - 33.0
+   * - Clock-tree buffers and inverters
+     - 1,810
+     - 504.7
+   * - Hold buffers
+     - 10,684
+     - 778.9
+   * - Other buffers and inverters from repair
+     - 7,042
+     - 736.7
+   * - Other combinational cells
+     - 41,612
+     - 3,933.4
+   * - Tie cells
+     - 103
+     - 4.5
+   * - Standard cells in all
+     - 71,369
+     - 9,638.1
+   * - RAM macros
+     - 10
+     - 14,044.8
+   * - Tap cells
+     - 6,355
+     - 185.3
+   * - Filler cells
+     - 500,798
+     - 14,225.9
+
+By unit, from the names:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 40 12
+
+   * - Unit
+     - Flops
+     - Other cells
+     - RAM
+   * - u_unit0 to u_unit3, each
+     - 1,378
+     - 911 to 998
+     - 1 RAM
+   * - u_slot0 to u_slot3, each
+     - 278
+     - 229 to 275
+     - 1 RAM
+   * - u_actx
+     - 1,164
+     - 412
+     - 1 RAM
+   * - u_fctx
+     - 284
+     - 214
+     - 1 RAM
+   * - u_sched
+     - 99
+     - 4 ties
+     - 
+   * - u_regs
+     - 63
+     - 3
+     - 
+   * - u_clk_rst
+     - 3
+     - 1 ICG, 2 cells
+     - 
+   * - Top level (port registers and buffers)
+     - 1,594
+     - 1,627
+     - 
+   * - No unit in the name
+     - 168
+     - 54,159 (118 ICG, 1,810 tree, 10,684 hold, 6,027 repair, 35,422 logic, 98 ties)
+     - 
+
+Placement has 58,770 cells, and the final database 12,599 more: 10,684 hold
+buffers, 1,810 clock-tree cells, 102 tie cells from splitting the single
+tie-low net, and 3 repair buffers. ``make count-cells`` follows each hold
+buffer to the pin that it delays, at FF on the final parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Hold buffers feeding
+     - Buffers
+     - Worst slack (ps)
+     - Mean hold requirement (ps)
+     - Mean data arrival (ps)
+   * - RAM input pins
+     - 3,317
+     - 3.1
+     - 50.0
+     - 287.7
+   * - Flop D, from an input port
+     - 2,026
+     - 9.2
+     - 4.4
+     - 267.1
+   * - Flop D, register to register
+     - 854
+     - 10.0
+     - 5.0
+     - 242.8
+   * - Flop SI, from an input port
+     - 39
+     - 25.0
+     - 4.5
+     - 283.2
+   * - Flop SI, register to register
+     - 4,445
+     - 9.5
+     - 5.0
+     - 243.1
+   * - Clock gate or scan enable, from an input port
+     - 3
+     - 25.4
+     - 2.5
+     - 275.8
+   * - Output ports
+     - 0
+     -
+     -
+     -
+
+The RAM's view asks for 50 ps of hold at every input, ten times a flop's, so
+each write-data, address and enable pin carries two or three buffers. Port
+paths need buffers because an input's minimum delay is 0 from the mean clock
+arrival, so each path must cover the capture flop's lateness behind that mean
+and its hold. The scan links are register to register in mode ``shift``,
+where neighbouring flops on a chain sit close together with nothing between
+them. A buffer that reaches its pin only through logic (2,846) is counted at
+the pin with the worst slack, and the origin of a path is taken from the worst
+path at that pin, which need not be the path that the buffer was added for.
 
 Front end of the working-set RAM
 --------------------------------
@@ -701,8 +854,8 @@ These weaknesses are known and not covered:
   set held at some point, as the specification allows.
 - The four-state run reads the RTL after conversion by Yosys, because Icarus
   rejects some of its constructs.
-- The timing models of the views have no arcs for the ports on the control
-  clock, and their setup and hold arcs leave out the derates
-  (doc/integration.rst).
+- The hand-off check compares the timing models with flat timing that it
+  computes by the same procedure that wrote them, and no chip-level run has
+  read the models (doc/integration.rst).
 - Widths of 9 and 10 were measured from idle only; tiles stacked without a
   break at those widths were not simulated, because they are refused.

@@ -168,6 +168,17 @@ router's overflow on later rows.
      - 0
      - 0 from the router, no deck marker beyond a stock block's
      - 9,638 um2
+   * - Uninterrupted ``make signoff`` at f9bbd98, shift budgets from the
+       tree on, changed nets routed alone after the repair
+       (`signoff_uninterrupted.rst`_, `eco_incremental_route.rst`_)
+     - SIGNOFF PASS, GDS, hand-off set
+     - +13.1 ps, all clocks, modes and corners
+     - not read apart
+     - 0
+     - +3.1 ps
+     - 0
+     - 0 from the router, no deck marker beyond a stock block's
+     - 9,638 um2
 
 From the clock-tree rows on, clocks are propagated through the built tree, repair
 works at SS and FF in one session, and the hold column gives the worse of the two
@@ -258,6 +269,8 @@ Records
 - `clock_tree_balance.rst`_
 - `eco_repair.rst`_
 - `signoff_clean.rst`_
+- `eco_incremental_route.rst`_
+- `signoff_uninterrupted.rst`_
 
 .. _pdn_stacked_vias.rst: pdn_stacked_vias.rst
 .. _scan_enable_timing.rst: scan_enable_timing.rst
@@ -273,3 +286,5 @@ Records
 .. _clock_tree_balance.rst: clock_tree_balance.rst
 .. _eco_repair.rst: eco_repair.rst
 .. _signoff_clean.rst: signoff_clean.rst
+.. _eco_incremental_route.rst: eco_incremental_route.rst
+.. _signoff_uninterrupted.rst: signoff_uninterrupted.rst

@@ -128,7 +128,7 @@ arrival, so the AXI inputs into control registers, which the control clock
 gate delays past that mean, were never repaired. The engine input lost the
 rest of its 10 ps margin when the block was routed again.
 
-The stage now reads ``constraints/mds_eco.sdc`` after the flow's constraints.
+The stage then read ``constraints/mds_eco.sdc`` (now ``constraints/mds_shift_ports.sdc``) after the flow's constraints.
 It adds the shift mode's port budgets on the shift clock, which the clock
 groups keep apart from the functional clocks. Hold is repaired with 20 ps of
 margin, and endpoints left under 10 ps get the extra buffer. Read on the same
@@ -136,9 +136,9 @@ extraction, the shift clock's group then showed the misses that sign-off had
 found (``u_actx/write_addr[28]`` at -17.1 ps before repair). The figures of
 this version are in the run table.
 
-Open
-----
+Later changes
+-------------
 
-TT is not loaded in the stage and relies on the SS and FF margins. The shift
-budgets are read only after routing, so the repair after the clock tree and at
-global route still leaves those paths to this stage.
+The shift budgets now enter from the repair after the tree on, through the
+flow's constraints, and the stage loads TT as well. The stage no longer routes
+the whole block again, but only the changed nets (runs/eco_incremental_route.rst).

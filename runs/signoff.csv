@@ -6,11 +6,11 @@ mds,core_area_um2,40005.7
 mds,die_area_um2,41752.5
 mds,excepted_endpoints,4
 mds,exceptions,6
-mds,hold_slack_ns,0.003157
+mds,hold_slack_ns,0.003062
 mds,max_delays_ns,1.25
 mds,period_ns,1.25
-mds,power_mw,77.4539
-mds,setup_slack_ns,0.01545
+mds,power_mw,77.4557
+mds,setup_slack_ns,0.013141
 mds,synth_cells,55014
 mds,timed_endpoints,44986
-mds,wire_length_um,645073
+mds,wire_length_um,645385

@@ -76,6 +76,19 @@ foreach clock {core_clk ctrl_clk} {
     }
   }
   set sinks [dict size [dict get $latencies $clock]]
+
+  # Report the RAM clock pins apart, for balancing with the chip's trees
+  set ram_times {}
+  dict for {pin times} [dict get $latencies $clock] {
+    if {[string match */u_macro/* [get_full_name $pin]]} {
+      lappend ram_times [expr {[lindex [dict values $times] 0] * 1e12}]
+    }
+  }
+  if {[llength $ram_times]} {
+    set ram_times [lsort -real $ram_times]
+    puts [format "clocks: %s %s %d RAM clock pins from %.1f to %.1f ps" $corner $clock \
+      [llength $ram_times] [lindex $ram_times 0] [lindex $ram_times end]]
+  }
   set insertion [lindex $latest 0]
   set skew [expr {$insertion - [lindex $earliest 0]}]
   set limit [dict get $limits $clock]

@@ -22,6 +22,18 @@ def endpoint_class(endpoint, startpoint):
     return "register to register"
 
 
+def interface(endpoint, startpoint):
+    for name in (startpoint, endpoint):
+        if "/" in name:
+            continue
+        port = name.split("[")[0]
+        for prefix in ("e0_", "e1_", "e2_", "e3_", "fctx_", "axi_", "scan_"):
+            if port.startswith(prefix):
+                return prefix.rstrip("_")
+        return port
+    return None
+
+
 def read_slacks(path):
     slacks = []
     for number, line in enumerate(path.read_text().splitlines(), 1):
@@ -86,6 +98,32 @@ def main():
                     cells.append(f"{entry[0]:21.1f}" if entry else f"{'no path':>21}")
                 print(f"  {mode:6} {corner:6} " + " ".join(cells))
         print()
+
+    # Worst port slack of each interface
+    ports = {}
+    for mode in MODES:
+        for corner in CORNERS:
+            for side, value, endpoint, startpoint in read_slacks(timing / mode / corner / "sta.tsv"):
+                name = interface(endpoint, startpoint)
+                if name is None:
+                    continue
+                key = (name, mode, corner, side)
+                if key not in ports or value < ports[key]:
+                    ports[key] = value
+    print("Worst port slack by interface (ps), setup / hold")
+    print()
+    names = sorted({key[0] for key in ports})
+    print(f"  {'ports':12} " + " ".join(f"{mode + ' ' + corner:>16}" for mode in MODES for corner in CORNERS))
+    for name in names:
+        cells = []
+        for mode in MODES:
+            for corner in CORNERS:
+                setup = ports.get((name, mode, corner, "max"))
+                hold = ports.get((name, mode, corner, "min"))
+                text = " / ".join("-" if value is None else f"{value:.1f}" for value in (setup, hold))
+                cells.append(f"{text:>16}")
+        print(f"  {name:12} " + " ".join(cells))
+    print()
 
     # Binding corner and class of each side
     for side, title in (("max", "setup"), ("min", "hold")):

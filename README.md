@@ -10,41 +10,83 @@ yield-approved cell list, with ten 256x128 SRAM macros.
 
 ![Routed design](runs/routed_small.png)
 
-The block is **signed off**. `make signoff` rebuilt it from a clean checkout
-and ended in `SIGNOFF PASS` (29 checks passed, none pending), and the own
-checks passed 6 of 6 (runs/signoff_clean.rst). The RTL is frozen at commit
-664f8cb (doc/plan.rst, RTL freeze).
+The block is **signed off**, and this is release 1.0. One uninterrupted
+`make signoff` in a fresh clone at commit f9bbd98 ended in `SIGNOFF PASS`
+(29 checks passed, none pending) with the own checks passing 10 of 10, in
+9,852 s (runs/signoff_uninterrupted.rst). The RTL is frozen at commit 664f8cb
+(doc/plan.rst, RTL freeze).
 
 ## Targets and results
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Superblock of 512 updates | 3,200 cycles | 2,831 | bench `test=worst` |
-| Block interval, steady state | 800 cycles | 352 | bench `test=workload` |
-| Setup, SS, routed, both modes | 0 ps | +15.5 ps | clean `make signoff` |
-| Hold, SS, TT and FF, both modes, routed | 0 ps | +3.2 ps | clean `make signoff` |
-| Core clock insertion, SS | 350 ps | 331.1 ps | `make check-clocks`, clean run |
-| Control clock insertion, SS | 420 ps | 289.1 ps | `make check-clocks`, clean run |
-| Skew, core and control, SS, TT, FF | 80 ps | 57.3 ps worst (core, SS), 7.3 ps | `make check-clocks`, clean run |
-| Static IR drop per rail | 2% | 0.55% VDD, 0.66% VSS | clean `make signoff` |
-| DRC | no marker beyond a stock block's | none | clean `make signoff` |
-| LVS, routing, equivalence, slew | clean | clean | clean `make signoff` |
-| Banned cell instances | 0 | 0 | `make check-cells`, final database |
-| SLVT share | 32% of cells | 4.3% | `make check-cells`, final database |
-| Starting utilization | 53% | 53% | `make floorplan` |
-| Core setup after placement, ideal clock | not below -62 ps | -27.9 ps | `make place` |
-| Control setup after placement, ideal clock | not below -125 ps | +560.8 ps | `make place` |
-| Placed cells (no fill, tap, decap) | about 50,000 | 58,770 placed, 71,369 final | `make place`, clean run |
-| Coverage, lines and branches | 90% | 100%, 100% | sign-off `coverage` |
-| Mutants caught, all and control | 85%, 70% | 93% (28 of 30), 100% (20 of 20) | sign-off `mutants` |
+Every figure below comes from one uninterrupted `make signoff` in a fresh
+clone at commit f9bbd98, with an empty `build/` (runs/signoff_uninterrupted.rst,
+figures in runs/signoff.csv), unless the row names another run.
 
-The routed figures come from `make signoff` in a clean clone, with every
-stage up to detailed routing from commit 97303ee and the repair after routing
-from d460e4e (runs/signoff_clean.rst, figures in runs/signoff.csv). The bench
-figures are from the RTL at 664f8cb. RAM timing and power rest on a typical
-view only, so paths through the RAMs and the IR drop are estimates. The block
-is 43% over the planned 50,000 cells, mostly in flops and hold buffers, with
-`LANES` at its minimum of 4 (doc/plan.rst, Size and LANES).
+| Target | Limit | Measured |
+|---|---|---|
+| Superblock of 512 updates (bench `test=worst`) | 3,200 cycles | 2,831 |
+| Block interval, steady state (bench `test=workload`) | 800 cycles | 352 |
+| Setup, both modes, SS, TT and FF, routed | 0 ps | +13.1 ps (func, SS) |
+| Hold, both modes, SS, TT and FF, routed | 0 ps | +3.1 ps (func and shift, FF) |
+| Core clock insertion, SS | 350 ps | 330.4 ps |
+| Control clock insertion, SS | 420 ps | 292.1 ps |
+| Skew, core and control, SS, TT, FF | 80 ps | 55.8 ps (core, SS), 7.2 ps (control) |
+| Static IR drop per rail | 2% | 0.55% VDD, 0.66% VSS |
+| DRC | no marker beyond a stock block's | none |
+| LVS, routing, equivalence, slew, gate-level simulation | clean | clean |
+| Die area, outline | 42,000 um2 | 41,752 um2 (203.47 x 205.20 um) |
+| Starting utilization | 53% | 53% |
+| Banned cell instances | 0 | 0 |
+| SLVT share | 32% of cells | 4.3% |
+| Cells (no fill, tap, decap) | about 50,000 | 58,770 placed, 71,369 final |
+| Coverage, lines and branches | 90% | 100%, 100% |
+| Mutants caught, all and control | 85%, 70% | 93% (28 of 30), 100% (20 of 20) |
+| Average power, sustained workload, TT | | 77.5 mW, 63.0 mW of it in the RAMs |
+| Hand-off models against flat timing | never kinder | 214 sampled arcs a corner within 10 ps, none kinder |
+
+Core setup after placement with an ideal clock was -27.9 ps against a floor of
+-62 ps, and control +560.8 ps against -125 ps (`make place`, same run).
+
+RAM timing and power rest on a typical-only view, so paths through the RAMs
+and the IR drop are estimates. The block is 43% over the planned
+50,000 cells, mostly in flops and hold buffers, with `LANES` at its minimum
+of 4 (doc/plan.rst, Size and LANES).
+
+## Release 1.0
+
+Release 1.0 is commit f9bbd98, tagged `v1.0`. It hands the block to chip
+integration as a hard macro. `make handoff` builds the set from a clean
+checkout into `build/handoff/`, and `make check-handoff` reads it back:
+
+| File | Contents |
+|---|---|
+| `mds.gds` | Layout |
+| `mds.lef` | Abstract, supply pins on M9, M1 to M8 obstructed |
+| `mds_SS.lib`, `mds_TT.lib`, `mds_FF.lib` | Timing models with the latest clock-to-output, every timed port on `clk`, derates in |
+| `mds_SS_early.lib` and the like | The same with the earliest clock-to-output, for hold |
+| `mds.v`, `mds_pg.v` | Final netlist, without and with supplies |
+| `mds_SS.spef`, `mds_TT.spef`, `mds_FF.spef` | Parasitics of each corner |
+| `mds_func.sdc`, `mds_shift.sdc` | Constraints of both modes |
+| `mds_pins.csv` | Pin table: edge, layer, position, direction, clock, budgets |
+| `cells/` | The approved cell list |
+| `MANIFEST` | Commit and a checksum of every file |
+
+Known limits of the release, each described in doc/integration.rst:
+
+- The RAM `fakeram_256x128` has a typical-only view, so every figure on a
+  RAM path is an estimate. The tightest is hold at a RAM write-data pin,
+  +3.1 ps at FF against the view's 50 ps requirement.
+- The timing models are checked against flat timing computed by the same
+  procedure that wrote them, and no chip-level run has read them. The
+  AXI4-Lite arcs are single-cycle arcs on `clk`, and the chip must apply the
+  two-cycle timing between control edges that doc/integration.rst gives.
+- The `clk` pin's clock-tree arcs in the models carry no derates.
+- The block has 71,369 cells against the planned 50,000.
+- Two mutants survive sign-off's mutant run. The unit checks kill one and
+  assert the invariant that hides the other (doc/plan.rst, Verification).
+- The repair after routing routes only the changed nets, but needed a second
+  attempt after DRT-1231 on an untouched pin, whose cause is not known
+  (runs/eco_incremental_route.rst).
 
 ## Tools
 
@@ -61,20 +103,22 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` needs the Debian package
 | `bash .ci/run` | The test command: what CI runs (`make ci`). |
 | `make bench` | Every testbench run in Verilator. |
 | `make four-state` | Icarus run: no control output unknown after reset. |
+| `make unit-checks` | The testbench again, with checks on each row context unit from inside. |
 | `make model` | The two Murphi models of the slot ring and the update pipeline. |
 | `make place` | Cell list, synthesis, floorplan, scan, power grid, placement. |
 | `make ci-flow` | The flow through global placement with its checks and `signoff run --early`. |
 | `make route`, `make gds` | Clock tree, repair, routing, repair after routing, fill, final netlist and GDS. |
-| `make views`, `make check-views` | The abstract and one timing model a corner, and their read-back. |
-| `make signoff` | Every stage to GDS and the views, the sign-off command and the own checks. It takes about three hours on 8 threads. |
-| `make check-cells`, `make check-clocks`, `make scan-shift` | Own checks: banned cells and SLVT share, insertion delay and skew, scan shift. |
+| `make views`, `make check-views` | The abstract and the timing models of each corner, and their read-back. |
+| `make handoff`, `make check-handoff` | The hand-off set, and its read-back with flat timing at each corner. |
+| `make signoff` | Every stage to GDS and the hand-off set, the sign-off command and the own checks. It takes about 2.75 hours on 8 threads and needs about 30 GB of memory during the repair after routing. |
+| `make check-cells`, `make count-cells`, `make check-clocks`, `make scan-shift` | Own checks: banned cells and SLVT share, cell count by class, insertion delay and skew, scan shift. |
 
 Results go to `build/`, which you may link to a cache folder.
 
 ## Documents
 
-- doc/plan.rst: structure, floorplan, clocking, budgets.
+- doc/plan.rst: structure, floorplan, clocking, budgets, size.
 - doc/interface.rst: ports and registers, fully enough to verify from.
-- doc/integration.rst: what the chip provides around the block.
+- doc/integration.rst: the hand-off notes for chip integration.
 - doc/design_review.rst: the review findings and the runs that cover them.
 - runs/README.rst: the runs table and the run records.
