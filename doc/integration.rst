@@ -5,7 +5,7 @@ The block ``mds`` is delivered as one flat hard macro for each encoder core,
 and the cloud transcoder carries eight of them. This page gives you what the
 chip must provide around it: the views, placement, clock, port timing, power
 and scan. The port behaviour is in doc/interface.rst and the structure in
-doc/plan.rst. Every figure below comes from the clean ``make signoff`` run at
+doc/plan.rst. Every figure below comes from the uninterrupted ``make signoff`` at
 commit f9bbd98 (runs/signoff_uninterrupted.rst).
 
 Views
@@ -130,10 +130,10 @@ Placement
      - 203.472 um by 205.200 um (41,752 um2), origin at the south-west
        corner, core inset by 2.16 um on every side
    * - Engine ports ``e0_`` and ``e1_``
-     - West edge, M4 and M6 alternating, engine 0 in the south half and
+     - West edge, on M4 and M6, engine 0 in the south half and
        engine 1 in the north half
    * - Engine ports ``e2_`` and ``e3_``
-     - East edge, M4 and M6 alternating, engine 3 in the south half and
+     - East edge, on M4 and M6, engine 3 in the south half and
        engine 2 in the north half
    * - ``fctx_``, ``clk``, ``rst_n``, ``ctrl_phase``, scan, ``axi_``
      - North edge, M5, with ``clk`` at the centre
