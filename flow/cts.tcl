@@ -7,15 +7,29 @@ set_wire_parasitics
 set_flow_dont_use
 set block [ord::get_db_block]
 
-# Take the RAM clock pins off the tree
-# The tree builder gives macros a tree of their own, which clocks them well ahead of
-# the registers and costs hold buffers. Each RAM joins the nearest register leaf after.
+# Find the registers that write each RAM
+# Each RAM is later clocked from the branch that feeds these registers.
 set rams {}
+set writers [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set pin [$inst findITerm clk]
+  set name [$inst getName]
+  set inputs [get_pins -filter "direction == input" $name/*]
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    if {[string first / [get_full_name $start]] < 0} continue
+    set writer [sta::sta_to_db_inst [get_cells -of_objects $start]]
+    if {[$writer findITerm CLK] ne "NULL"} {
+      dict set writers $name $writer 1
+    }
+  }
   lappend rams $inst
-  $pin disconnect
+}
+
+# Take the RAM clock pins off the tree
+# The tree builder gives macros a tree of their own, which clocks them well ahead of
+# the registers and costs hold buffers.
+foreach inst $rams {
+  [$inst findITerm clk] disconnect
 }
 puts "cts: [llength $rams] RAM clock pins taken off the tree"
 
@@ -87,51 +101,114 @@ $root setLocation [expr {[$port xMin] - [[$root getMaster] getWidth] / 2}] \
   [expr {[$port yMin] - 3 * [[$root getMaster] getHeight]}]
 puts "cts: root buffer moved next to the clock port"
 
-# Hang each RAM on the nearest leaf of the ungated tree
-set leaves {}
-foreach net [$block getNets] {
-  if {![regexp {^clknet_leaf_\d+_clk$} [$net getName]]} continue
-  set driver [lindex [$net getITerms] 0]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver $iterm }
-  }
-  lappend leaves [list $net {*}[[$driver getInst] getLocation]]
-}
-puts "cts: [llength $leaves] leaf nets on the ungated tree"
-if {![llength $leaves]} {
-  error "cts: no leaf net of the ungated tree found"
-}
-foreach inst $rams {
-  set pin [$inst findITerm clk]
-  set box [$pin getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  set best_distance 1e12
-  foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  $pin connect $best
-  puts [format "cts: %s clk on %s, %.1f um from its driver" [$inst getName] [$best getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
-}
-
-# Pad the early branches
-# The latest sinks set the insertion. Each leaf buffer or gate whose earliest core
-# sink arrives more than 50 ps ahead of the latest gets a BUFx4 in front of it, one
-# a pass, as long as its own latest sink stays 30 ps clear of the latest. Each pass
-# legalizes first, because legalizing the new buffers shifted arrivals by up to 16 ps.
+# Clock each RAM from the branch above its writers
+# A writer on the ungated tree gives the net that feeds its leaf buffer. A gated
+# writer gives the net that feeds its top clock gate, since the RAM clock must
+# never pass a gate. The branch that most writers give wins, and the path from the
+# root down to it stays common to both sides of the RAM's hold check.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return [$iterm getInst] }
   }
   return ""
 }
+proc branch_above {iterm} {
+  set chain {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq ""} break
+    lappend chain $driver
+    set net [[$driver findITerm [clock_input $driver]] getNet]
+  }
+  set level 0
+  for {set index 0} {$index < [llength $chain]} {incr index} {
+    if {[string match ICG* [[[lindex $chain $index] getMaster] getName]]} { set level $index }
+  }
+  return [lindex $chain $level]
+}
+proc clock_input {inst} {
+  expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}
+}
+proc ram_latency {inst} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins [$inst getName]/clk] vertices] 0]
+  set times [::clock_arrival::at_vertex $vertex rise]
+  expr {[lindex [dict values [dict get $times core_clk]] 0] * 1e12}
+}
+
+# Drive each RAM clock pin from a buffer beside that branch, or beside the one above
+# Where the writers are gated, the branch's own net is a trunk net, and the long
+# wire to the RAM pin slowed every sink below it by up to 100 ps, so a buffer
+# keeps that wire off the trunk. The buffer and its wire cost about as much as
+# the gate and its subtree, so the branch one level up is tried as well, and the
+# tap that clocks the RAM earlier is kept.
+set ram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set_propagated_clock [all_clocks]
+set ram_index 0
+foreach inst $rams {
+  set name [$inst getName]
+  if {![dict exists $writers $name]} {
+    error "cts: $name has no register that writes it"
+  }
+  set votes [dict create]
+  foreach writer [dict keys [dict get $writers $name]] {
+    set branch [branch_above [$writer findITerm CLK]]
+    if {$branch ne ""} {
+      dict lappend votes [[$branch findITerm [clock_input $branch]] getNet] $branch
+    }
+  }
+  if {![dict size $votes]} {
+    error "cts: no clock branch found above the writers of $name"
+  }
+  set tap ""
+  set voters {}
+  dict for {net branches} $votes {
+    if {[llength $branches] > [llength $voters]} {
+      set tap $net
+      set voters $branches
+    }
+  }
+  set candidates [list [list $tap [lindex $voters 0]]]
+  set above [driver_of $tap]
+  if {$above ne "" && [[$above findITerm [clock_input $above]] getNet] ne "NULL"} {
+    lappend candidates [list [[$above findITerm [clock_input $above]] getNet] $above]
+  }
+
+  set buffer [odb::dbInst_create $block $ram_buffer clkbuf_ram_$ram_index]
+  set ram_net [odb::dbNet_create $block clknet_ram_$ram_index]
+  $ram_net setSigType CLOCK
+  [$buffer findITerm Y] connect $ram_net
+  [$inst findITerm clk] connect $ram_net
+  $buffer setPlacementStatus PLACED
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate net beside
+    [$buffer findITerm A] connect $net
+    $buffer setLocation {*}[$beside getLocation]
+    set time [ram_latency $inst]
+    puts [format "cts: %s clock at %.1f ps from %s" $name $time [$net getName]]
+    if {$best eq "" || $time < [lindex $best 0]} {
+      set best [list $time {*}$candidate]
+    }
+    [$buffer findITerm A] disconnect
+  }
+  lassign $best time net beside
+  [$buffer findITerm A] connect $net
+  $buffer setLocation {*}[$beside getLocation]
+  incr ram_index
+  puts [format "cts: %s clk from %s, the branch above %d of its %d writers or the one above that" $name \
+    [$net getName] [llength $voters] [dict size [dict get $writers $name]]]
+}
+
+# Pad the early branches
+# The latest sinks set the insertion. Each leaf buffer or gate whose earliest
+# register arrives more than 40 ps ahead of the latest gets a BUFx4 in front of
+# it, one a pass, as long as its own latest register stays 25 ps clear of the
+# latest. The 40 ps target leaves the RAMs room to run early within the 80 ps
+# skew limit. Each pass legalizes first, because legalizing the new buffers
+# shifted arrivals by up to 16 ps.
 proc branch_of {iterm} {
   set net [$iterm getNet]
   set leaf [driver_of $net]
@@ -147,14 +224,31 @@ proc branch_of {iterm} {
   }
   return ""
 }
+proc insert_pad {input} {
+  global block pad_buffer padded
+  set parent [$input getNet]
+  set buffer [odb::dbInst_create $block $pad_buffer clkbuf_pad_$padded]
+  set net [odb::dbNet_create $block clknet_pad_$padded]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  $input disconnect
+  $input connect $net
+  [$buffer findITerm Y] connect $net
+  set box [$input getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  incr padded
+}
 set_propagated_clock [all_clocks]
 set pad_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set padded 0
-for {set pass 0} {$pass < 5} {incr pass} {
+set flop_skew 40
+set flop_clearance 25
+for {set pass 0} {$pass < 6} {incr pass} {
   detailed_placement
   estimate_parasitics -placement
   set branches {}
-  dict for {pin times} [dict get [::clock_arrival::latencies {}] core_clk] {
+  dict for {pin times} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
     set branch [branch_of [sta::sta_to_db_pin $pin]]
     if {$branch ne ""} {
       dict lappend branches $branch [expr {[lindex [dict values $times] 0] * 1e12}]
@@ -168,24 +262,54 @@ for {set pass 0} {$pass < 5} {incr pass} {
   }
   set added 0
   dict for {branch times} $branches {
-    if {[tcl::mathfunc::min {*}$times] >= $latest - 50} continue
-    if {[tcl::mathfunc::max {*}$times] + 30 > $latest} continue
-    set input [$branch findITerm [expr {[string match ICG* [[$branch getMaster] getName]] ? "CLK" : "A"}]]
-    set parent [$input getNet]
-    set buffer [odb::dbInst_create $block $pad_buffer clkbuf_pad_$padded]
-    set net [odb::dbNet_create $block clknet_pad_$padded]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    $input disconnect
-    $input connect $net
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation {*}[$branch getLocation]
-    $buffer setPlacementStatus PLACED
-    incr padded
+    if {[tcl::mathfunc::min {*}$times] >= $latest - $flop_skew} continue
+    if {[tcl::mathfunc::max {*}$times] + $flop_clearance > $latest} continue
+    insert_pad [$branch findITerm [expr {[string match ICG* [[$branch getMaster] getName]] ? "CLK" : "A"}]]
     incr added
   }
-  puts [format "cts: pass %d, core sinks %.1f to %.1f ps, %d pad buffers added" $pass $earliest $latest $added]
+  puts [format "cts: pass %d, registers %.1f to %.1f ps, %d pad buffers added" $pass $earliest $latest $added]
   if {!$added} break
+}
+
+# Hold each RAM within the skew limit
+# A RAM more than 66 ps ahead of the latest register at SS gets a BUFx4 in front
+# of its clock pin, one a pass. The 14 ps left to the 80 ps limit cover the
+# change from placement estimates to extracted wires (6 ps at the last release).
+set ram_lead 66
+for {set pass 0} {$pass < 8} {incr pass} {
+  detailed_placement
+  estimate_parasitics -placement
+  set latencies [dict get [::clock_arrival::latencies {}] core_clk]
+  set latest 0
+  dict for {pin times} $latencies {
+    set latest [expr {max($latest, [lindex [dict values $times] 0] * 1e12)}]
+  }
+  set added 0
+  foreach inst $rams {
+    set pin [get_pins [$inst getName]/clk]
+    set time [expr {[lindex [dict values [dict get $latencies $pin]] 0] * 1e12}]
+    if {$time >= $latest - $ram_lead} continue
+    insert_pad [$inst findITerm clk]
+    incr added
+  }
+  puts [format "cts: RAM pass %d, latest register %.1f ps, %d RAM pad buffers added" $pass $latest $added]
+  if {!$added} break
+}
+
+# Report each RAM against its writers
+set latencies [dict get [::clock_arrival::latencies {}] core_clk]
+foreach inst $rams {
+  set name [$inst getName]
+  set ram [expr {[lindex [dict values [dict get $latencies [get_pins $name/clk]]] 0] * 1e12}]
+  set times {}
+  foreach writer [dict keys [dict get $writers $name]] {
+    set pin [get_pins [$writer getName]/CLK]
+    if {[dict exists $latencies $pin]} {
+      lappend times [expr {[lindex [dict values [dict get $latencies $pin]] 0] * 1e12}]
+    }
+  }
+  puts [format "cts: %s clock at %.1f ps, writers %.1f to %.1f ps at SS" $name $ram \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 
 # Connect supplies and legalize the clock buffers

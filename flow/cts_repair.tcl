@@ -10,7 +10,7 @@ foreach corner {SS FF} {
     read_liberty -corner $corner $lib
   }
 }
-read_db $build_dir/cts.odb
+read_db $build_dir/scan_ordered.odb
 set_thread_count $threads
 set_wire_parasitics
 set_flow_dont_use
@@ -20,6 +20,7 @@ set_flow_dont_use
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 set_propagated_clock [all_clocks]
+set_ram_hold_margin
 estimate_parasitics -placement
 report_stage_slack "repaired: before repair" {SS FF}
 
@@ -30,7 +31,8 @@ report_worst_slack -max -digits 1
 report_tns
 
 # Repair hold at both corners
-# The small hold cells are banned, so hold takes the approved buffers.
+# The small hold cells are banned, so hold takes the approved buffers. The 10 ps
+# margin covers the change to global-route wires (doc/plan.rst, Hold margins).
 repair_timing -hold -hold_margin 10
 report_worst_slack -min -digits 1
 

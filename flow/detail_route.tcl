@@ -11,8 +11,10 @@ detailed_route -output_drc $report_dir/route_drc.rpt -save_guide_updates -verbos
 write_db $build_dir/routed.odb
 
 # Count the DRC markers that the router leaves in the database
+# getAllMarkers returns a C++ set that Tcl sees as one word, which read as one
+# marker in every category, so the count comes from getMarkerCount.
 set markers 0
 foreach category [[ord::get_db_block] getMarkerCategories] {
-  incr markers [llength [$category getAllMarkers]]
+  incr markers [$category getMarkerCount]
 }
-puts "routed: $markers DRC markers in the database"
+puts "routed: [drt::detailed_route_num_drvs] router violations, $markers DRC markers in the database"

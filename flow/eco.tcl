@@ -61,6 +61,7 @@ est::set_parasitics_src detailed_routing
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 set_propagated_clock [all_clocks]
+set_ram_hold_margin
 report_stage_slack "eco: extracted" $corners
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 

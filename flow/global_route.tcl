@@ -17,6 +17,7 @@ set_flow_dont_use
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 set_propagated_clock [all_clocks]
+set_ram_hold_margin
 
 # Keep signals on M2 to M7 and clocks on M5 to M7
 # M8 and M9 carry only the supply grid.
@@ -30,12 +31,13 @@ global_route -congestion_report_file $report_dir/congestion.rpt -verbose
 # Setup read -70 ps at SS and hold -10 ps at FF after the first routing, against
 # +7 and +2 ps on placement estimates. One round left hold at -40 ps on the
 # snapshot RAM, whose clock leaf was rerouted around the moved cells, so a second
-# round repairs on the new routes.
+# round repairs on the new routes. The 10 ps hold margin covers the change to
+# extracted wires (doc/plan.rst, Hold margins).
 foreach round {1 2} {
   estimate_parasitics -global_routing
   global_route -start_incremental
   repair_timing -setup -setup_margin 5
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin 10
   connect_supplies
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/congestion_repaired.rpt

@@ -149,3 +149,11 @@ proc report_stage_slack {label corners} {
       [lindex $setup 0] [lindex $hold 0] [lindex $shift 0] [lindex $shift 1]]
   }
 }
+
+# Ask the RAM inputs for 20 ps more hold than the stage's margin
+# The RAM has a typical view only, and its inputs are held to 20 ps of hold at FF.
+# A pin uncertainty replaces the clock's 8 ps at the RAM clock pins, for repair
+# only. Sign-off's constraints keep 8 ps.
+proc set_ram_hold_margin {} {
+  set_clock_uncertainty -hold 28 [get_pins -hierarchical */u_macro/clk]
+}

@@ -18,7 +18,11 @@ $(FLOW)/cts.odb: $(FLOW)/placed.odb flow/cts.tcl
 	$(call run_step,cts,$(OPENROAD) flow/cts.tcl)
 	$(call route_summary,cts)
 
-$(FLOW)/cts_repaired.odb: $(FLOW)/cts.odb flow/cts_repair.tcl constraints/mds_shift_ports.sdc
+# Scan chains stitched again in the order of the tree
+$(FLOW)/scan_ordered.odb: $(FLOW)/cts.odb flow/scan_order.tcl
+	$(call run_step,scan_order,$(OPENROAD) flow/scan_order.tcl)
+
+$(FLOW)/cts_repaired.odb: $(FLOW)/scan_ordered.odb flow/cts_repair.tcl constraints/mds_shift_ports.sdc
 	$(call run_step,cts_repair,$(OPENROAD) flow/cts_repair.tcl)
 	$(call route_summary,cts_repair)
 
