@@ -140,11 +140,13 @@ proc ram_latency {inst} {
 
 # Drive each RAM clock pin from a buffer beside that branch, or beside the one above
 # Where the writers are gated, the branch's own net is a trunk net, and the long
-# wire to the RAM pin slowed every sink below it by up to 100 ps, so a buffer
-# keeps that wire off the trunk. The buffer and its wire cost about as much as
-# the gate and its subtree, so the branch one level up is tried as well, and the
-# tap that clocks the RAM earlier is kept.
-set ram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+# wire to the RAM pin slowed every sink below it by up to 100 ps, so a BUFx16f
+# beside the branch drives that wire and a BUFx4 at the RAM pin gives the pin a
+# sharp edge (a single buffer 123 um away left 252 ps of slew at TT). The pair
+# costs about as much as the gate and its subtree, so the branch one level up is
+# tried as well, and the tap that clocks the RAM earlier is kept.
+set ram_driver [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set pin_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set_propagated_clock [all_clocks]
 set ram_index 0
 foreach inst $rams {
@@ -176,12 +178,20 @@ foreach inst $rams {
     lappend candidates [list [[$above findITerm [clock_input $above]] getNet] $above]
   }
 
-  set buffer [odb::dbInst_create $block $ram_buffer clkbuf_ram_$ram_index]
-  set ram_net [odb::dbNet_create $block clknet_ram_$ram_index]
-  $ram_net setSigType CLOCK
-  [$buffer findITerm Y] connect $ram_net
-  [$inst findITerm clk] connect $ram_net
+  set buffer [odb::dbInst_create $block $ram_driver clkbuf_ram_$ram_index]
+  set feed [odb::dbNet_create $block clknet_ram_$ram_index]
+  $feed setSigType CLOCK
+  [$buffer findITerm Y] connect $feed
   $buffer setPlacementStatus PLACED
+  set local [odb::dbInst_create $block $pin_buffer clkbuf_ram_pin_$ram_index]
+  set ram_net [odb::dbNet_create $block clknet_ram_pin_$ram_index]
+  $ram_net setSigType CLOCK
+  [$local findITerm A] connect $feed
+  [$local findITerm Y] connect $ram_net
+  [$inst findITerm clk] connect $ram_net
+  set box [[$inst findITerm clk] getBBox]
+  $local setLocation [$box xMin] [$box yMin]
+  $local setPlacementStatus PLACED
   set best ""
   foreach candidate $candidates {
     lassign $candidate net beside
