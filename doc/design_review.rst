@@ -188,3 +188,60 @@ Second review
        tile 9 wide 3,590 (bench ``test=worst``), while 8 took 2,831.
      - bench ``test=worst`` at W = 8, H = 5; ``test=edges`` refuses 9 and 11
      - passed
+
+Review of release 1.1
+---------------------
+
+The plan's section on the hold-buffer recovery was reviewed against the
+requirements and the figures of release 1.0. The rows stay open until the
+release's uninterrupted ``make signoff`` has covered them. The development run
+(runs/hold_recovery_trial.rst) gives the figures so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 26 18 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - A
+     - At SS the registers already span 55.8 ps, so a RAM whose writers are
+       among the earliest sinks can move only 24.2 ps earlier within the
+       80 ps skew limit (about 17 ps at FF), which +20 ps of RAM hold needs
+       with every buffer kept. Without RAM buffers removed the block keeps
+       6,239 hold buffers even with every scan-link buffer gone.
+     - serious
+     - Register branches padded to about 40 ps; each RAM at most 66 ps ahead
+       of the latest register at SS, derived in the plan (RAM clock); buffer
+       goal 7,000.
+     - ``make check-clocks`` at SS, TT and FF, RAM hold at FF and
+       ``make count-cells`` on the release run
+     - open: the release run is pending. In the development run the tree
+       stage read registers from 310.9 to 350.8 ps and every RAM within
+       the 66 ps bound at SS on placement wires.
+   * - B
+     - A RAM sink group of its own joins the register tree near the root, so
+       about 155 ps of each side's path is not common at FF and the 5%
+       derates take about 15.5 ps from the hold check.
+     - serious
+     - Each RAM is tapped from the branch above its writers, or the one above
+       that, and the offset is derived from derated latencies with pessimism
+       removed. Where the writers are gated, the common point is the net
+       above their gate, two levels below the root.
+     - RAM hold at the tree's repair and at sign-off, FF, with the clock paths
+       of the worst RAM input in the run record
+     - open: the release run is pending. At the tree's repair in the
+       development run the worst RAM input (``u_slot2``) parts from its
+       writer two levels below the root, and the derates take 9.4 ps of a
+       21.2 ps offset (doc/plan.rst, RAM clock).
+   * - C
+     - Removing hold buffers raises the SLVT share, which could cross 32% if
+       1.0 were near it.
+     - minor
+     - No change: 1.0 has 4.3% SLVT.
+     - ``make check-cells`` on the release run
+     - open: the release run is pending. The development run read 4.4% SLVT
+       after the tree's repair.

@@ -500,11 +500,65 @@ the ``clk`` pin on the north edge and drives the feed to two first-level
 buffers near the die centre, from which the tree fans out. The 119 clock gates
 hang two levels above the flops' leaves, the trunk buffers that drive them are
 ``BUFx24``, and early branches get a ``BUFx4`` ahead of them until every
-branch lies within about 50 ps of the latest sink. The RAM clock pins are taken
-off the tree while it is built, and each joins the nearest register leaf
-afterwards, so the RAMs are clocked with their registers
-(runs/clock_tree_balance.rst). Insertion delay and skew are measured from the
-``clk`` pin to every register and RAM clock pin by ``make check-clocks``.
+register lies within about 40 ps of the latest (runs/clock_tree_balance.rst).
+The RAM clock pins are taken off the tree while it is built, and each is then
+clocked ahead of the registers that write it (RAM clock below). Insertion delay
+and skew are measured from the ``clk`` pin to every register and RAM clock pin
+by ``make check-clocks``.
+
+RAM clock
+---------
+
+The RAM's typical-only view asks for 50 ps of hold at every input, ten times a
+flop's, so a RAM clocked with its writers needs two or three hold buffers on
+each of its 138 inputs. Each RAM is therefore clocked earlier than its writers.
+The clock-tree stage finds the writers in the fan-in of the RAM's inputs, and
+takes as the tap the net that feeds their top clock gate (the 128 write-data
+registers share one gate) or, for ungated writers, their leaf buffer. A
+``BUFx16f`` beside the tap drives the wire to the RAM, and a ``BUFx4`` at the
+RAM pin drives the pin. The net one level above the tap is tried as well, and
+the one that clocks the RAM earlier is kept (runs/clock_tree_ram_tap.rst).
+
+The offset is bounded by the skew limit, which counts every sink of the core
+clock, the RAM pins included. After the register branches are padded to about
+40 ps, a RAM may run at most 66 ps ahead of the latest register at SS on
+placement wires. The 14 ps left to the 80 ps limit cover the change to extracted
+wires, which was 6 ps in release 1.0. At TT and FF every latency shrinks with
+the corner (FF is about 0.7 of SS), so SS binds. A RAM that comes out earlier is
+padded with a ``BUFx4`` at its pin, one a pass. The RAM never sets the insertion
+delay, since it runs ahead of the latest register.
+
+At FF the hold check sees the offset less the derates on the part of the two
+clock paths below their common point. For the worst RAM input at the tree's
+repair in the development run at 1434f2a (``u_slot2``'s write data), the paths
+part at ``clkbuf_2_1_0_clk``, 93.4 ps early and 107.5 ps late. Below it the
+writer is reached 99.0 ps later with the early derate and the RAM pin 87.1 ps
+later with the late derate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Clock path below the common point, FF
+     - Writer (early)
+     - RAM (late)
+   * - Without derates
+     - 104.2 ps
+     - 83.0 ps
+   * - With the 5% derates
+     - 99.0 ps
+     - 87.1 ps
+   * - Offset seen by the hold check
+     - 11.9 ps
+     -
+
+The derates take 9.4 ps of the 21.2 ps offset. This RAM is padded with two
+``BUFx4`` to stay within the skew bound, so its offset is set by the bound and
+not by the tap. Where the writers are gated, the common point lies two levels
+below the root, because the gates hang on trunk nets, and a tap one level
+above the writers' leaf buffers would pass the gate. The RAMs' 20 ps hold goal
+then comes from the repair stages, which ask the RAM inputs for 20 ps more than
+their margin (Hold margins).
 
 ``rst_n`` passes a two-flop synchronizer. Its output, the reset request, feeds
 two more flops for the control domain, so the control logic is reset two core
@@ -590,6 +644,77 @@ with the 10% derate, so every SRAM output goes straight into a flop. The
      - request flop in ``u_fctx``, RAM, capture, output flop, unit
 
 Every engine, frame-context and AXI port has a flop at the pin.
+
+Hold margins
+------------
+
+Hold is repaired three times: after the tree on placement wires, twice at
+global route on its wires, and after detailed routing on extracted wires, where
+only the changed nets are routed again. Each stage's margin covers the change
+in hold slack that the wires of the next stage bring, so that the next repair
+has only a tail to mend. The changes were measured on release 1.0's flow run
+again at 9eb3dfe on 8 threads. Every endpoint under 30 ps of FF hold slack was
+timed on one netlist with the wires of one stage and then the next (change in
+ps, mean and first percentile):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Change of wires
+     - RAM inputs
+     - Flop D from a port
+     - Flop D from a register
+     - Flop SI
+   * - Placement to global route (the tree's repaired netlist)
+     - -1.8, -12.9
+     - -1.8, -16.4
+     - +1.5, -5.0
+     - +0.3, -7.8
+   * - Global route to extracted (the global-route netlist)
+     - +2.8, -9.9
+     - -0.6, -18.3
+     - -0.9, -11.5
+     - -0.4, -5.4
+   * - Repair after routing to the final wires (release 1.0's record)
+     - -6.9 at the worst pin
+     - -1.5 at the worst pin
+     -
+     -
+
+The margins follow from the first percentile of the register and scan
+endpoints, rounded up to 5 ps. The port endpoints change more, but they are a
+few hundred, and the next stage repairs them on their real wires, so they set
+no blanket margin. The RAM inputs get 20 ps on top of every stage's margin,
+which is their goal at sign-off (at least +20 ps at FF on the typical-only
+view). The repair stages set it as a hold uncertainty of 28 ps on the RAM
+clock pins in place of the clock's 8 ps. Sign-off's constraints keep 8 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Stage
+     - Margin
+     - RAM inputs
+     - Covers
+   * - Repair after the tree (placement wires)
+     - 10 ps
+     - 30 ps
+     - 5.0 to 7.8 ps to global route
+   * - Two repairs at global route
+     - 10 ps
+     - 30 ps
+     - 5.4 to 11.5 ps to extracted wires
+   * - Repair after routing (extracted wires)
+     - 10 ps, and 20 ps on input-port endpoints
+     - 30 ps
+     - 6.9 ps to the final wires
+
+The margin at global route was 5 ps in release 1.0, which left the repair
+after routing 286 buffers and a -7.9 ps start at FF. The margin after routing
+stays at 10 ps, and input-port endpoints keep their 20 ps, because at 10 ps an
+engine input read 1.5 ps short once the block was routed again.
 
 Floorplan
 ---------
@@ -735,6 +860,19 @@ location after global placement, from ``scan_in[i]`` to ``scan_out[i]``.
 Clock gates are inferred in synthesis on ``ICGx*`` RVT or LVT cells, with
 their test enable on ``scan_en``. In shift mode the divider's gate is held
 open by ``scan_en``, so both domains shift on the scan clock.
+
+Once the tree is built, the chains are stitched again in the order of the
+tree (``flow/scan_order.tcl``). The tree is walked depth first from the
+``clk`` pin, with the flops of one leaf kept together and the branches of a
+net taken nearest first, and the walk is cut into chains of the stitched
+lengths. A scan link is a hold path between two sinks of the tree in mode
+``shift``, and the 5% derates make its capture clock about 32 ps later than
+its launch clock at FF. Pessimism removal gives that back only on the part of
+the clock path that the two flops share. With the location order, 4,604 of
+9,991 links parted above their leaves' parent, and 2,716 of them came under
+the repair's 10 ps margin. In the tree order 8,912 links share a leaf buffer
+and 109 come under the margin (runs/scan_chain_order.rst). The order costs
+about 8.5 mm of scan wire, 37% more than the location order.
 
 Known risks
 -----------

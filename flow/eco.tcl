@@ -246,6 +246,105 @@ dict for {name wire} $router_wires {
   incr kept
 }
 
+# Route again the kept wires that cross a gcell line on a pin of their net
+# The router cuts wires at the edges of its work regions, which lie on gcell
+# lines, and stops with DRT-1231 when a region holds a wire end on a pin but not
+# that pin's access point. A kept wire that runs along a pin across a gcell line
+# leaves such an end once a later pass puts a region edge on that line.
+set grid [$block getGCellGrid]
+set x_lines [$grid getGridX]
+set y_lines [$grid getGridY]
+proc line_between {lines low high} {
+  set index [lsearch -sorted -integer -bisect $lines $high]
+  return [expr {$index >= 0 && [lindex $lines $index] >= $low}]
+}
+proc crosses_line {box} {
+  global x_lines y_lines
+  lassign $box x_min y_min x_max y_max
+  expr {($x_min < $x_max && [line_between $x_lines $x_min $x_max]) || ($y_min < $y_max && [line_between $y_lines $y_min $y_max])}
+}
+set decoder [odb::dbWireDecoder]
+set crossing 0
+foreach name [dict keys $router_wires] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [dict exists $changed $name]} continue
+
+  # Collect the pin shapes that reach over a gcell line
+  set pin_shapes {}
+  foreach iterm [$net getITerms] {
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      set box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      if {[crosses_line $box]} {
+        lappend pin_shapes [list [$layer getName] $box "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach pin_box [$bpin getBoxes] {
+        set box [list [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]]
+        if {[crosses_line $box]} {
+          lappend pin_shapes [list [[$pin_box getTechLayer] getName] $box [$bterm getName]]
+        }
+      }
+    }
+  }
+  if {![llength $pin_shapes]} continue
+
+  # Decode the wire into centre lines and via points per layer
+  set pieces {}
+  set layer ""
+  set last ""
+  $decoder begin [$net getWire]
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+      set layer [[$decoder getLayer] getName]
+      set last ""
+    } elseif {$op in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$last eq ""} {
+        set last $point
+      }
+      dict lappend pieces $layer [concat $last $point]
+      set last $point
+    } elseif {$op in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA] && $last ne ""} {
+      set via [expr {$op == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      dict lappend pieces [[$via getBottomLayer] getName] [concat $last $last]
+      set layer [[$via getTopLayer] getName]
+      dict lappend pieces $layer [concat $last $last]
+    }
+  }
+
+  # Check the extent of the wire over each of those pin shapes
+  foreach pin_shape $pin_shapes {
+    lassign $pin_shape layer box pin
+    if {![dict exists $pieces $layer]} continue
+    lassign $box pin_x0 pin_y0 pin_x1 pin_y1
+    set extent {}
+    foreach piece [dict get $pieces $layer] {
+      lassign $piece x0 y0 x1 y1
+      set overlap [list [expr {max(min($x0, $x1), $pin_x0)}] [expr {max(min($y0, $y1), $pin_y0)}] \
+        [expr {min(max($x0, $x1), $pin_x1)}] [expr {min(max($y0, $y1), $pin_y1)}]]
+      if {[lindex $overlap 0] > [lindex $overlap 2] || [lindex $overlap 1] > [lindex $overlap 3]} continue
+      if {![llength $extent]} {
+        set extent $overlap
+      } else {
+        set extent [list [expr {min([lindex $extent 0], [lindex $overlap 0])}] [expr {min([lindex $extent 1], [lindex $overlap 1])}] \
+          [expr {max([lindex $extent 2], [lindex $overlap 2])}] [expr {max([lindex $extent 3], [lindex $overlap 3])}]]
+      }
+    }
+    if {[llength $extent] && [crosses_line $extent]} {
+      puts "  $name crosses a gcell line on $pin ($layer $extent)"
+      dict set changed $name 1
+      incr crossing
+      incr kept -1
+      break
+    }
+  }
+}
+puts "eco: $crossing kept wires cross a gcell line on a pin and are routed again"
+
 # Remove the wires of the changed nets
 foreach name [dict keys $changed] {
   set net [$block findNet $name]
@@ -316,9 +415,10 @@ proc route_attempt {name clear} {
 }
 
 # Route the changed nets on the kept wires
-# The router can stop with DRT-1231 on a pin of an untouched net. That net then
-# loses its wire as well, and the route runs once more, before the stage falls
-# back to routing the whole block again.
+# Should the router still stop with DRT-1231 on a pin of an untouched net, that
+# net loses its wire as well and the route runs once more, before the stage
+# falls back to routing the whole block again. The gcell line check above covers
+# only wire centre lines and via points over the pin shapes.
 file delete -force $build_dir/eco.odb $build_dir/eco.spef
 set clear {}
 set path ""

@@ -179,6 +179,55 @@ router's overflow on later rows.
      - 0
      - 0 from the router, no deck marker beyond a stock block's
      - 9,638 um2
+   * - Release 1.0's stages again at 9eb3dfe, to detailed routing
+       (`routed_marker.rst`_)
+     - routed
+     - +5.4 ps at global route, all clocks
+     - not read apart
+     - 0
+     - +5.0 ps (FF, global route)
+     - 0
+     - 0 from the router, 0 markers
+     - 9,544 um2 after the tree
+   * - RAM clocks from the branch above their writers, five attempts
+       (`clock_tree_ram_tap.rst`_)
+     - repaired after the tree
+     - +6.3 ps, all clocks
+     - not read apart
+     - 0
+     - -0.5 ps (FF)
+     - not routed
+     - not routed
+     - 9,112 um2
+   * - Scan chains in tree order on release 1.0's tree
+       (`scan_chain_order.rst`_)
+     - repaired after the tree
+     - +8.3 ps, all clocks
+     - not read apart
+     - 0
+     - +7.5 ps (FF)
+     - not routed
+     - not routed
+     - 9,312 um2
+   * - Access-point stop in the repair after routing, release 1.0's flow
+       (`eco_access_point.rst`_)
+     - routed changed nets
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 from the router with the fix
+     - not read
+   * - Development run of release 1.1 (`hold_recovery_trial.rst`_)
+     - repair after routing
+     - +24.2 ps (routed, extracted), all clocks
+     - not read apart
+     - 0
+     - +10.0 ps (FF, against the repair's targets)
+     - 0
+     - 0 from the router, 0 markers
+     - 9,247 um2 after the tree
 
 From the clock-tree rows on, clocks are propagated through the built tree, repair
 works at SS and FF in one session, and the hold column gives the worse of the two
@@ -271,6 +320,11 @@ Records
 - `signoff_clean.rst`_
 - `eco_incremental_route.rst`_
 - `signoff_uninterrupted.rst`_
+- `routed_marker.rst`_
+- `scan_chain_order.rst`_
+- `clock_tree_ram_tap.rst`_
+- `eco_access_point.rst`_
+- `hold_recovery_trial.rst`_
 
 .. _pdn_stacked_vias.rst: pdn_stacked_vias.rst
 .. _scan_enable_timing.rst: scan_enable_timing.rst
@@ -288,3 +342,8 @@ Records
 .. _signoff_clean.rst: signoff_clean.rst
 .. _eco_incremental_route.rst: eco_incremental_route.rst
 .. _signoff_uninterrupted.rst: signoff_uninterrupted.rst
+.. _routed_marker.rst: routed_marker.rst
+.. _scan_chain_order.rst: scan_chain_order.rst
+.. _clock_tree_ram_tap.rst: clock_tree_ram_tap.rst
+.. _eco_access_point.rst: eco_access_point.rst
+.. _hold_recovery_trial.rst: hold_recovery_trial.rst
