@@ -166,24 +166,33 @@ ci:
 # sign-off command in both modes at SS, TT and FF, and the own scripts on the
 # final database. It takes hours.
 # The hand-off views are written three corners at a time, and the own checks run
-# beside the sign-off command, each with its log under build/own_checks.
+# beside the sign-off command, each with its log under build/own_checks. The
+# checks in OWN_CHECKS_AFTER read the command's timing report, so they start
+# when it has ended.
 SIGNOFF_OUT := build/signoff/mds
 OWN_OUT := build/own_checks
 OWN_CHECKS := four-state unit-checks scan-shift check-flow check-cells count-cells check-clocks check-views \
-	check-handoff check-handoff-fault
-OWN_CHECK_FILES := SCAN_DATABASE=$(FLOW)/final.odb CHECK_CELLS_DATABASE=$(FLOW)/final.odb COUNT_DATABASE=$(FLOW)/final.odb
+	check-handoff check-handoff-fault check-handoff-sdc check-handoff-sdc-fault check-handoff-models
+OWN_CHECKS_AFTER := check-handoff-sdc check-handoff-sdc-fault check-handoff-models
+OWN_CHECK_FILES := SCAN_DATABASE=$(FLOW)/final.odb CHECK_CELLS_DATABASE=$(FLOW)/final.odb COUNT_DATABASE=$(FLOW)/final.odb \
+	SIGNOFF_OUT=$(SIGNOFF_OUT)
 .PHONY: signoff
 signoff: $(FLOW)/final.gds
 	$(MAKE) --no-print-directory -j 3 VIEW_THREADS=4 HANDOFF_THREADS=4 views handoff
 	@rm -rf $(OWN_OUT); mkdir -p $(OWN_OUT); \
-	( for check in $(OWN_CHECKS); do \
+	run_checks() { \
+	  for check in "$$@"; do \
 	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$check $(OWN_CHECK_FILES) > $(OWN_OUT)/$$check.log 2>&1; then result=passed; else result=FAILED; fi; \
 	    echo "signoff: $$check $$result in $$(( $$(date +%s) - start )) s"; \
-	  done > $(OWN_OUT)/summary.txt ) & own=$$!; \
+	  done; \
+	}; \
+	( run_checks $(filter-out $(OWN_CHECKS_AFTER),$(OWN_CHECKS)) > $(OWN_OUT)/beside.txt ) & own=$$!; \
 	status=0; \
 	signoff run signoff/mds.toml -j 8 --record --out $(SIGNOFF_OUT) || status=1; \
+	run_checks $(OWN_CHECKS_AFTER) > $(OWN_OUT)/after.txt; \
 	wait $$own; \
+	cat $(OWN_OUT)/beside.txt $(OWN_OUT)/after.txt > $(OWN_OUT)/summary.txt; \
 	cat $(OWN_OUT)/summary.txt; \
 	passed=$$(grep -c ' passed in ' $(OWN_OUT)/summary.txt); \
 	failed=$$(( $(words $(OWN_CHECKS)) - passed )); \

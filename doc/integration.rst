@@ -5,8 +5,12 @@ The block ``mds`` is delivered as one flat hard macro for each encoder core,
 and the cloud transcoder carries eight of them. This page gives you what the
 chip must provide around it: the views, placement, clock, port timing, power
 and scan. The port behaviour is in doc/interface.rst and the structure in
-doc/plan.rst. Every figure below comes from the uninterrupted ``make signoff`` at
-commit f9bbd98 (runs/signoff_uninterrupted.rst).
+doc/plan.rst. The files and checks below are those that ``make handoff`` builds
+on main, for release 1.1. Every figure comes from the uninterrupted
+``make signoff`` of release 1.0 at commit f9bbd98 (runs/signoff_uninterrupted.rst)
+unless a section names another run. Release 1.1 changes the clocking of the RAM
+clock pins (Clock and reset), so its figures replace these once its release run
+is made.
 
 Views
 -----
@@ -50,9 +54,10 @@ of every file.
      - Parasitics of the final layout, extracted by OpenRCX once per corner.
        ASAP7 has one set of extraction rules, so the three files carry the
        same values.
-   * - ``mds_func.sdc``, ``mds_shift.sdc``
-     - all
-     - The block's sign-off constraints in each mode.
+   * - ``mds_func_SS.sdc`` and the like
+     - one each
+     - The block's sign-off constraints of each mode at each corner, with the
+       port budgets resolved to plain numbers (Hand-off constraints).
    * - ``mds_pins.csv``
      - all
      - Pin table from the final database: port, edge, layer, position,
@@ -63,26 +68,12 @@ of every file.
 
 Each model is written in an OpenROAD session with one corner loaded, because a
 session with several corners gives the fast model the slow clock-to-output. The
-session reads the functional constraints without ``set_driving_cell`` and
-without the control clock, so that the core clock reaches the control
-registers through the divider's gate with the same latency and the AXI4-Lite
-ports get arcs on ``clk``. Every arc value is then replaced by the flat
-timing of the extracted block at that corner, with the 5% derates (10% on
-the RAMs) and without clock uncertainty, which the chip applies on ``clk``.
-The input driver's slew is kept and its own delay is left out, because the
-model's pin capacitance already holds the port's wire and the chip times that
-driver itself. Clock-to-output tables are scaled so that they equal flat
-timing at the budget load of 10 fF.
-
-``make check-handoff`` reads the abstract back with the technology LEF, checks
-that every port that the functional SDC times has setup and hold or
-clock-to-output arcs in each model, and compares 214 arcs of 58 sampled ports
-on every interface with flat timing of the block at each corner, with the
-sign-off SDC and the hand-off SPEF. A model value may lie up to 10 ps above
-flat timing (below it for the early model) and never on the kind side by more
-than the model's rounding of 0.01 ps. ``make check-handoff-fault`` removes the
-arcs of ``fctx_valid`` from the SS model and passes only when the check fails
-on that port.
+session reads the functional constraints without the control clock, so that
+the core clock reaches the control registers through the divider's gate with
+the same latency and the AXI4-Lite ports get arcs on ``clk``. Every arc value
+is then replaced by the flat timing of the extracted block at that corner, with
+the 5% derates (10% on the RAMs) and without clock uncertainty, which the chip
+applies on ``clk``.
 
 These ports have no arcs, because nothing in the block times them:
 
@@ -108,14 +99,183 @@ Known limits of the views:
 
 - The RAM ``fakeram_256x128`` has a typical view only, which every corner
   uses, with 10% derate on its delays. Every figure on a path into or out of
-  a RAM is therefore an estimate. At sign-off the closest such path is a RAM
-  write-data input, 3.1 ps of hold at FF.
+  a RAM is therefore an estimate. At release 1.0's sign-off the closest such
+  path is a RAM write-data input, 3.1 ps of hold at FF.
 - The ``clk`` pin's minimum and maximum clock-tree arcs are written by the
-  model writer without the derates, and the check does not compare them.
-- The read-back check computes flat timing with the same procedure that
-  wrote the arcs. It is independent in the SDC, the parasitics and the
-  session, but not in that procedure. No chip-level run with these models
-  has been made.
+  model writer without the derates, and no check compares them.
+- No chip-level run with these models has been made.
+
+Hand-off constraints
+--------------------
+
+The hand-off set carries the block's constraints for each mode at each corner,
+with every port budget resolved to a plain number:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - File
+     - Contents
+   * - ``mds_func_SS.sdc``, ``mds_func_TT.sdc``, ``mds_func_FF.sdc``
+     - Functional mode, ``core_clk`` on ``clk`` and ``ctrl_clk`` from the
+       divider's clock gate
+   * - ``mds_shift_SS.sdc``, ``mds_shift_TT.sdc``, ``mds_shift_FF.sdc``
+     - Scan shift mode, ``scan_clk`` on ``clk``
+
+They replace ``mds_func.sdc`` and ``mds_shift.sdc``. Each file holds the
+sign-off constraints of its mode, with the clocks, uncertainty, derates, case
+analysis, drivers and loads as they are, and ends with
+``set_propagated_clock [all_clocks]``. Nothing in them sources another file,
+so you can read them in any timer with ``mds.v`` and the SPEF of the same
+corner. ``flow/handoff_sdc.tcl`` writes them, in one OpenROAD session for each
+mode and corner, on the final database and that corner's hand-off SPEF.
+
+Sign-off counts each port budget from the clock arrival at one reference
+register, the register nearest the mean arrival of its clock at the
+registers. The timer takes that register's late arrival for every ``-max``
+delay and its early arrival for every ``-min`` delay, at inputs and outputs
+alike, with no reconvergence credit. The hand-off files add that arrival to
+each input budget and take it off each output budget, so every delay counts
+from the clock edge at the ``clk`` port. A delay on ``ctrl_clk`` counts from
+the edge at the clock gate's output (``u_clk_rst/u_icg/u_cell/GCLK``)
+instead, because a timer adds the insertion of a propagated generated clock up
+to its source pin to every delay on it. A comment above each delay gives the
+sum, for example:
+
+.. code-block:: tcl
+
+   # input delay 767.49 ps = 440 ps budget + 327.49 ps late core_clk arrival at the reference register from clk
+   set_input_delay -max 767.49 -clock core_clk [get_ports -filter "direction == input" $engine_ports]
+
+A note at the head of the port delays names each reference register with its
+arrivals and the mean. On release 1.0's routed database, its stages run again at 9eb3dfe without the
+repair after routing, they were:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - Clock
+     - Corner
+     - Late arrival from ``clk``
+     - Early arrival from ``clk``
+     - Mean over the registers
+   * - ``core_clk``
+     - SS / TT / FF
+     - 327.49 / 256.85 / 218.99 ps
+     - 277.64 / 220.04 / 187.09 ps
+     - 302.56 / 238.44 / 203.04 ps
+   * - ``ctrl_clk``
+     - SS / TT / FF
+     - 314.05 / 243.24 / 204.05 ps
+     - 265.52 / 206.34 / 173.44 ps
+     - 289.78 / 224.79 / 188.75 ps
+   * - ``scan_clk``
+     - SS / TT / FF
+     - 326.55 / 255.75 / 217.37 ps
+     - 278.25 / 220.80 / 188.35 ps
+     - 302.40 / 238.27 / 202.86 ps
+
+Every clock arrival holds the ``BUFx4`` that the constraints put on ``clk``.
+It brings the clock to the loads of the ``clk`` net 5.77 ps late and 3.98 ps
+early at SS, and 3.15 and 2.27 ps at FF, which the note also gives.
+
+Read the sequential cells with the clock gates' open-gate condition
+(``when : "(ENA) + (!ENA * SE)"`` on the ``GCLK`` arcs of the ``ICG`` cells)
+removed, as sign-off does. With the platform's files as they are, a timer
+that holds ``scan_en`` at 1 clocks 2,042 of the 9,999 registers in shift mode.
+``flow/handoff_libs.tcl`` writes such copies into the views folder, and the
+hand-off constraints and both checks below read them.
+
+Timing models
+-------------
+
+Each model arc counts from the clock edge at the ``clk`` pin. The flat timing
+that writes it keeps the ``BUFx4`` on ``clk``, so the driver's slew reaches the
+tree, and takes the clock's arrival at the loads of the ``clk`` net off every
+arc. A timer times an input's driver into the model pin's capacitance, which
+holds the port's whole wire as one load. Each setup and hold arc therefore
+leaves out the ``BUFx4`` delay into that capacitance, which
+``flow/model_drivers.tcl`` reads from the model in a wrapper, rather than the
+driver's delay into the wire in flat timing. Each clock-to-output table equals
+flat timing at 10 fF plus the output pin's own capacitance.
+
+Read-back against sign-off
+--------------------------
+
+Two checks compare the hand-off set with the sign-off command's timing report
+(``SIGNOFF_OUT``, by default ``build/signoff/mds``, file
+``timing/MODE/CORNER/sta.tsv``). Each slack line of that file gives the worst
+path to one endpoint and its startpoint. A port's sign-off slack is the worst
+of the lines that start or end at it. A port that sign-off lists and a check
+cannot time fails, as does a line of the report that cannot be read.
+``make signoff`` runs both checks once the sign-off command has ended. The
+results in the table come from release 1.0's routed database named above, with
+a sign-off timing run on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 20 18
+
+   * - Check
+     - Compares
+     - Tolerance
+     - Result, each mode and corner
+   * - ``check-handoff-sdc``
+     - Each hand-off SDC alone in OpenSTA, with ``mds.v``, the corner's SPEF
+       and the cell Liberty, at the endpoints of sign-off's lines
+     - 0.1 ps either way
+     - 3,808 to 3,811 port slacks, largest difference 0.01 ps
+   * - ``check-handoff-models``
+     - The late model for setup and the early one for hold, under a wrapper,
+       with the hand-off SDC's budgets
+     - 1 ps below sign-off, 0.05 ps above
+     - 3,807 to 3,810 port slacks, largest difference 0.01 ps
+
+The constraints check takes its slack at the same endpoints as sign-off's
+lines. Where a worse path from another start hides a port's own worst path,
+the check writes the gap to the port's own worst slack for the models' check.
+The 0.1 ps covers the delays' rounding to 0.01 ps.
+``make check-handoff-sdc-fault`` moves the frame-context input budget by 5 ps
+in a copy of ``mds_func_SS.sdc`` and passes only when the check fails on the
+``fctx_`` ports.
+
+The models' check reads each model as the chip will (``read_liberty -max`` and
+``-min``) under a wrapper that takes every pin of ``mds`` to a port. It applies
+the hand-off SDC's clock, uncertainty, drivers, loads and port delays, but not
+its derates, which the models carry. The wrapper's clock is propagated from an
+undriven ``clk`` port, and each delay moves by the clock's sign-off arrival at
+the ``clk`` net's loads, so that it counts from the clock edge at the pin: an
+input earlier by the capture's arrival, an output later by the launch's. The
+AXI4-Lite delays move from ``ctrl_clk`` to ``clk`` with the gate's insertion
+put back and are timed as two-cycle paths, as `Port timing`_ tells you to.
+They, ``scan_in[5]`` and ``scan_out[4]`` take ``ctrl_clk``'s 80 ps of setup
+uncertainty, since their registers are on that clock (``mds_pins.csv``).
+Where sign-off hides a port's own worst path, sign-off's slack is lowered by
+the gap from the constraints check. ``rst_n`` is not compared, because
+sign-off bounds it with ``set_max_delay -ignore_clock_latency`` while its model
+arc takes the clock latency off. The models hold the functional paths, and in
+mode ``shift`` every compared port took the same paths.
+
+The earlier read-back, ``make check-handoff``, still compares 214 sampled
+arcs a corner with flat timing from the same procedure that writes them. A
+model value may lie 10 ps above flat timing and no more than 0.01 ps on the
+kind side.
+
+Known limits of the read-back:
+
+- The models take out the ``BUFx4``'s delay into each input pin's
+  capacitance, which holds the port's whole wire as one load. With another
+  driver the setup and hold arcs are off by the difference between its delay
+  into that load and into the wire. At the long wires of some ``e*_actx_``
+  inputs (33 fF at ``e1_actx_rd_addr[4]``) that difference is 20 ps at SS for
+  the ``BUFx4`` itself.
+- The arcs count from the ``clk`` pin with the clock slew that the ``BUFx4``
+  gives there. A slower edge from your tree delays the block's registers a
+  little more than the arcs say.
+- Sign-off lists only the worst path of each endpoint, so an input that
+  starts no endpoint's worst path has no sign-off slack and is not compared.
 
 Placement
 ---------

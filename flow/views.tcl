@@ -160,21 +160,24 @@ write_timing_model -library_name mds_$corner -cell_name mds $raw_lib
 set_input_delay 0 -clock core_clk [get_ports -filter "direction == input" axi_*]
 set_output_delay 0 -clock core_clk [get_ports -filter "direction == output" axi_*]
 
-# Measure each input's first wire without a driver
+# Time each input driver into the pins of the model
 source flow/port_arcs.tcl
-set start [clock seconds]
-set wires [input_wires [get_ports *]]
-puts "views: $corner first wires of [dict size $wires] inputs in [expr {[clock seconds] - $start}] s"
+if {[llength $drivers] != 1 || ![regexp {^\s*set_driving_cell\s+(.*\S)\s+\[all_inputs\]\s*$} [lindex $drivers 0] -> driver]} {
+  error "views: expected one set_driving_cell on all inputs, not $drivers"
+}
+set driver_delays [model_drivers $raw_lib $corner $driver $view_dir]
 
-# Put back the input drivers but the clock's
-# The clock port's driver belongs to the chip's tree and its arrival at clk.
+# Put back the input drivers, the clock's too
+# The clock port's driver belongs to the chip's tree and its arrival at clk, so
+# the clock's arrival at the clk pin's loads is taken out of every arc. Its slew
+# stays, because it slows the root buffer by a few ps, which a bare pin would
+# hide.
 foreach command $drivers {
-  set count [regsub {\[all_inputs\]} $command {[get_ports -filter "direction == input \&\& name != clk" *]} command]
-  if {$count != 1} {
-    error "views: cannot narrow the driver command to the data inputs: $command"
-  }
   eval $command
 }
+lassign [clock_pin_arrival core_clk] early late
+set clock_driver [dict create early $early late $late]
+puts [format "views: %s driver on clk, %.2f ps late and %.2f ps early at the pin's loads" $corner $late $early]
 
 # Read the budgets' load from the constraints
 set budget_load ""
@@ -187,18 +190,21 @@ if {$budget_load eq ""} {
 
 # Take every port's arcs from flat timing
 set start [clock seconds]
-set flat [port_arcs [get_ports *] $wires "views: $corner flat timing,"]
+set flat [port_arcs [get_ports *] $driver_delays $clock_driver "views: $corner flat timing,"]
 puts "views: $corner flat timing of [dict size $flat] ports in [expr {[clock seconds] - $start}] s"
 
 # Rewrite the model with the flat values
 # Setup and hold constraints take the flat values, which carry the derates. Each
 # clock-to-output table is scaled by the ratio of flat timing to the table at the
 # budgets' load: the late model by the latest arrival, the early model by the
-# earliest. The early model is for hold at the chip's receiving registers.
+# earliest. The early model is for hold at the chip's receiving registers. The
+# table's load is the output pin's own capacitance and the budgets' load, as a
+# timer adds the two.
 proc rewrite_model {raw path library flat budget_load output_kind} {
   set input [open $raw r]
   set output [open $path w]
   set pin ""
+  set pin_load 0.0
   set table ""
   set index {}
   set changed {}
@@ -208,6 +214,8 @@ proc rewrite_model {raw path library flat budget_load output_kind} {
     if {[regexp {^(\s*library\s*\()\s*\w+\s*(\).*)$} $line -> before after]} {
       set line "$before$library$after"
     } elseif {[regexp {^\s*pin\s*\(\s*"([^"]+)"\s*\)} $line -> pin]} {
+      set pin_load 0.0
+    } elseif {[regexp {^\s*capacitance\s*:\s*([-\d.eE+]+)} $line -> pin_load]} {
     } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
       set kind [switch -glob $type {
         setup_* {list setup}
@@ -236,7 +244,7 @@ proc rewrite_model {raw path library flat budget_load output_kind} {
         dict set changed $pin $kind $edge [expr {$value - [lindex $values 0]}]
         set line [format "%s%.5f%s" $before $value $after]
       } else {
-        set model [at_load $index $values $budget_load]
+        set model [at_load $index $values [expr {$budget_load + $pin_load}]]
         set ratio [expr {[dict get $flat $pin $kind $edge] / $model}]
         dict set changed $pin $kind $edge [expr {[dict get $flat $pin $kind $edge] - $model}]
         set scaled {}

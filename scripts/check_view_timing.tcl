@@ -5,6 +5,7 @@ source flow/port_arcs.tcl
 set corner $::env(CHECK_CORNER)
 set view_dir [expr {[info exists ::env(CHECK_VIEWS_DIR)] ? $::env(CHECK_VIEWS_DIR) : "$build_dir/views"}]
 set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : "$view_dir/mds_$corner.spef"}]
+set work_dir [expr {[info exists ::env(CHECK_WORK_DIR)] ? $::env(CHECK_WORK_DIR) : "$build_dir/views/check"}]
 set tolerance 10.0
 set rounding 0.01
 set failures {}
@@ -27,13 +28,15 @@ if {[info exists ::env(CHECK_SAMPLES)]} {
 
 # Read the arcs of both models as text
 # Each pin maps to a dict of arc kinds (setup, hold, late or early) and edges, with
-# the value at the budgets' load for clock-to-output tables.
+# the value at the budgets' load and the pin's own capacitance for clock-to-output
+# tables.
 proc read_model {path kind_of_output load} {
   if {![file exists $path]} {
     return -code error "$path is missing"
   }
   set channel [open $path r]
   set pin ""
+  set pin_load 0.0
   set table ""
   set arcs {}
   set pins {}
@@ -42,6 +45,8 @@ proc read_model {path kind_of_output load} {
     if {[regexp {^\s*pin\s*\(\s*"([^"]+)"\s*\)} $line -> pin]} {
       lappend pins $pin
       set kind ""
+      set pin_load 0.0
+    } elseif {[regexp {^\s*capacitance\s*:\s*([-\d.eE+]+)} $line -> pin_load]} {
     } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
       set kind [switch -glob $type {
         setup_rising {list setup}
@@ -58,7 +63,7 @@ proc read_model {path kind_of_output load} {
       set index [split [string map {" " ""} $numbers] ,]
     } elseif {$table ne "" && [regexp {^\s*values\s*\(\s*"([^"]+)"} $line -> numbers]} {
       if {$kind ne "other"} {
-        dict set arcs $pin $kind $edge [at_load $index [split [string map {" " ""} $numbers] ,] $load]
+        dict set arcs $pin $kind $edge [at_load $index [split [string map {" " ""} $numbers] ,] [expr {$load + $pin_load}]]
       }
       set table ""
     }
@@ -67,16 +72,17 @@ proc read_model {path kind_of_output load} {
   return [list $pins $arcs]
 }
 
-# Derive the flat constraints without the input drivers
-# The drivers are set once the first wires are measured. The clock port keeps
-# none, since its delay is part of the chip's arrival at clk and the models count
-# from the pin.
+# Read the driver and the budgets' load from the constraints
+# The flat timing reads the constraints whole, with the driver on clk, whose
+# arrival at the clk pin's loads is then taken out of the flat values, as the
+# models count from the pin. The driver must be there before the clocks are
+# timed, because OpenSTA keeps a generated clock's insertion from before a later
+# set_driving_cell on its master's port.
 set channel [open constraints/mds_func.sdc r]
 set text [read $channel]
 close $channel
-set drivers [regexp -all -inline -line {^\s*set_driving_cell[^\n]*\[all_inputs\]\s*$} $text]
-regsub -all -line {^\s*set_driving_cell[^\n]*\[all_inputs\]\s*$} $text "" text
-if {[llength $drivers] != 1 || [regexp -line {^\s*set_driving_cell} $text]} {
+set drivers [regexp -all -inline -line {^\s*set_driving_cell[^\n]*$} $text]
+if {[llength $drivers] != 1 || ![regexp {^\s*set_driving_cell\s+(.*\S)\s+\[all_inputs\]\s*$} [lindex $drivers 0] -> driver]} {
   puts "views: FAIL constraints/mds_func.sdc has set_driving_cell other than one command on all inputs"
   exit 1
 }
@@ -86,9 +92,6 @@ if {$load eq ""} {
   puts "views: FAIL no set_load on all outputs in constraints/mds_func.sdc"
   exit 1
 }
-set flat_sdc [file tempfile sdc_path mds_func_flat.sdc]
-puts -nonewline $flat_sdc $text
-close $flat_sdc
 
 # Read both models
 set models {}
@@ -113,8 +116,7 @@ if {![file exists $spef]} {
 }
 read_spef $spef
 set ::clock_tree_built 1
-read_constraints $sdc_path
-file delete $sdc_path
+read_constraints constraints/mds_func.sdc
 set_propagated_clock [all_clocks]
 puts [format "views: %s flat worst setup slack %.1f ps, worst hold slack %.1f ps" \
   $corner [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
@@ -175,17 +177,15 @@ foreach pattern $samples {
     lappend names [get_full_name $port]
   }
 }
-# Measure the sampled inputs' first wires, then set the data inputs' drivers
-set wires [input_wires [get_ports $names]]
-foreach command $drivers {
-  regsub {\[all_inputs\]} $command {[get_ports -filter "direction == input \&\& name != clk" *]} command
-  eval $command
-}
+# Time each input driver into the pins of the late model
+set driver_delays [model_drivers $view_dir/mds_$corner.lib $corner $driver $work_dir]
+lassign [clock_pin_arrival core_clk] early late
+set clock_driver [dict create early $early late $late]
 
 set compared 0
 puts [format "views: %-6s %-22s %-6s %-5s %9s %9s %7s" corner port kind edge model flat diff]
 foreach name $names {
-  set flat [port_arcs [get_ports $name] $wires]
+  set flat [port_arcs [get_ports $name] $driver_delays $clock_driver]
   if {![dict exists $flat $name]} {
     lappend failures "sample $name has no timing in flat timing"
     continue

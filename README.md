@@ -10,11 +10,27 @@ yield-approved cell list, with ten 256x128 SRAM macros.
 
 ![Routed design](runs/routed_small.png)
 
-The block is **signed off**, and this is release 1.0. One uninterrupted
-`make signoff` in a fresh clone at commit f9bbd98 ended in `SIGNOFF PASS`
-(29 checks passed, none pending) with the own checks passing 10 of 10, in
-9,852 s (runs/signoff_uninterrupted.rst). The RTL is frozen at commit 664f8cb
+The block is **signed off** as release 1.0. One uninterrupted `make signoff`
+in a fresh clone at commit f9bbd98 ended in `SIGNOFF PASS` (29 checks passed,
+none pending) with the own checks passing 10 of 10, in 9,852 s
+(runs/signoff_uninterrupted.rst). The RTL is frozen at commit 664f8cb
 (doc/plan.rst, RTL freeze).
+
+Release 1.1, the hold-buffer recovery, is in progress and not signed off. Its
+flow is on main: RAM clocks ahead of their writers, scan chains reordered along
+the clock tree, hold margins derived for each repair stage, the access-point
+fix of the repair after routing, and hand-off constraints and models that are
+read back without the block's own scripts. One development run of this flow
+has been made (runs/hold_recovery_trial.rst). The release's uninterrupted
+`make signoff` has not been run yet, so the figures below are still those of
+release 1.0.
+
+## Releases
+
+| Release | Commit | Status | How to build |
+|---|---|---|---|
+| 1.0 | f9bbd98 | signed off, `SIGNOFF PASS` | `git checkout f9bbd98`, link `build/` to an empty folder, `make signoff` |
+| 1.1 | not yet declared | flow on main, release run pending | `make signoff` on main |
 
 ## Targets and results
 
@@ -71,6 +87,13 @@ checkout into `build/handoff/`, and `make check-handoff` reads it back:
 | `cells/` | The approved cell list |
 | `MANIFEST` | Commit and a checksum of every file |
 
+On main, for release 1.1, the two constraint files are replaced by
+`mds_func_SS.sdc` to `mds_shift_FF.sdc`, one for each mode and corner, with every
+port budget resolved to a plain number, and `make check-handoff-sdc` and
+`make check-handoff-models` read the constraints and the models back against
+sign-off's port slacks (doc/integration.rst, Hand-off constraints and Read-back
+against sign-off).
+
 Known limits of the release, each described in doc/integration.rst:
 
 - The RAM `fakeram_256x128` has a typical-only view, so every figure on a
@@ -85,8 +108,14 @@ Known limits of the release, each described in doc/integration.rst:
 - Two mutants survive sign-off's mutant run. The unit checks kill one and
   assert the invariant that hides the other (doc/plan.rst, Verification).
 - The repair after routing routes only the changed nets, but needed a second
-  attempt after DRT-1231 on an untouched pin, whose cause is not known
-  (runs/eco_incremental_route.rst).
+  attempt after DRT-1231 on an untouched pin (runs/eco_incremental_route.rst).
+  The cause has since been found, a kept wire that runs along its own pin
+  across a gcell line, and main routes such wires again with the changed nets
+  (runs/eco_access_point.rst).
+- The models' read-back used the procedure that wrote them, and the hand-off
+  constraints needed the sign-off command's helper and the block's clock
+  network. Main writes constraints with plain numbers and reads the models back
+  in a wrapper against sign-off's port slacks.
 
 ## Tools
 
@@ -110,10 +139,18 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` needs the Debian package
 | `make route`, `make gds` | Clock tree, repair, routing, repair after routing, fill, final netlist and GDS. |
 | `make views`, `make check-views` | The abstract and the timing models of each corner, and their read-back. |
 | `make handoff`, `make check-handoff` | The hand-off set, and its read-back with flat timing at each corner. |
-| `make signoff` | Every stage to GDS and the hand-off set, the sign-off command and the own checks. It takes about 2.75 hours on 8 threads and needs about 30 GB of memory during the repair after routing. |
+| `make signoff` | Every stage to GDS and the hand-off set, the sign-off command and the own checks. On 8 threads it has taken from 9,852 to 12,162 s (2.75 to 3.4 hours) in clean runs of release 1.0, and it needs about 30 GB of memory during the repair after routing. |
 | `make check-cells`, `make count-cells`, `make check-clocks`, `make scan-shift` | Own checks: banned cells and SLVT share, cell count by class, insertion delay and skew, scan shift. |
 
 Results go to `build/`, which you may link to a cache folder.
+
+The run time varies mostly in two routing steps: detailed routing (2,040 s in
+the uninterrupted run at f9bbd98, 2,439 s in a clean run of 9eb3dfe, and
+2,923 s when the stages of 9eb3dfe ran again beside other jobs on the same
+machine), and the routing of the changed nets inside the repair after routing,
+which takes one or two attempts of 15 to 40 minutes each. The router's time
+depends on the machine's other load, so plan for the upper end when the machine
+is shared.
 
 ## Documents
 
