@@ -216,9 +216,11 @@ every database after it and can be judged on its chain lines only.
 Open points
 -----------
 
-Routing, the repair after routing, the final database and sign-off have not been
-run on the new order, so the hold buffer count of the final database (the 4,445
-figure) is not known, nor how the longer scan wires route. The sign-off
+The development run of release 1.1 (*Hold-buffer recovery, development run*)
+ordered the chains on its own tree with the same counts of links (8,912 on one
+leaf buffer), and after global route it held 173 hold buffers on scan links
+against 4,445 in release 1.0's final database. It routed with no router
+violation. The final count and sign-off come with the release run. The sign-off
 constraints of mode ``shift`` define no control clock and so time the control
 domain on scan_clk. They have not been read on the new order.
 
