@@ -219,9 +219,11 @@ release's uninterrupted ``make signoff`` has covered them. The development run
        goal 7,000.
      - ``make check-clocks`` at SS, TT and FF, RAM hold at FF and
        ``make count-cells`` on the release run
-     - open: the release run is pending. In the development run the tree
-       stage read registers from 310.9 to 350.8 ps and every RAM within
-       the 66 ps bound at SS on placement wires.
+     - open: the release run is pending. In the development run the final
+       database held 6,564 hold buffers, the RAM inputs +24.0 ps of hold at
+       FF at sign-off, and ``make check-clocks`` read 340.8, 268.9 and
+       235.4 ps of insertion and 64.2, 55.4 and 57.8 ps of skew at SS, TT
+       and FF, the RAM pins included.
    * - B
      - A RAM sink group of its own joins the register tree near the root, so
        about 155 ps of each side's path is not common at FF and the 5%
@@ -236,12 +238,13 @@ release's uninterrupted ``make signoff`` has covered them. The development run
      - open: the release run is pending. At the tree's repair in the
        development run the worst RAM input (``u_slot2``) parts from its
        writer two levels below the root, and the derates take 9.4 ps of a
-       21.2 ps offset (doc/plan.rst, RAM clock).
+       21.2 ps offset (doc/plan.rst, RAM clock). At its sign-off the RAM
+       inputs held +24.0 ps at FF.
    * - C
      - Removing hold buffers raises the SLVT share, which could cross 32% if
        1.0 were near it.
      - minor
      - No change: 1.0 has 4.3% SLVT.
      - ``make check-cells`` on the release run
-     - open: the release run is pending. The development run read 4.4% SLVT
-       after the tree's repair.
+     - open: the release run is pending. ``make check-cells`` read 4.6% SLVT
+       on the development run's final database.

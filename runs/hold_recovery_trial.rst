@@ -10,6 +10,9 @@ uninterrupted run at one commit. Other jobs shared the machine throughout
 in this run still has release 1.0's routing, without the access-point fix
 (runs/eco_access_point.rst).
 
+The layout picture of this run is runs/hold_recovery_trial.png, drawn by the
+GDS stage.
+
 Stages
 ------
 
@@ -44,8 +47,11 @@ Stages
      - 3,335 s
      - 0 violations, 0 markers
    * - Repair after routing
-     - running
-     - first route attempt stopped with DRT-1231
+     - 4,894 s
+     - first route attempt stopped with DRT-1231, second clean
+   * - Fill, netlist, parasitics
+     - 234 s
+     - 67,476 cells, 9,366 um2, SLVT 4.6%
 
 Slack at each stage
 -------------------
@@ -81,14 +87,64 @@ below the slack that sign-off will read.
      - SS / TT / FF
      - +24.2 / +212.7 / +296.0 ps
      - +17.7 / +16.6 / +10.0 ps
+   * - Changed nets routed, extracted
+     - SS / TT / FF
+     - +24.1 / +214.9 / +297.7 ps
+     - +13.4 / +14.5 / +4.0 ps
+   * - Sign-off
+     - SS / TT / FF
+     - +24.1 / +214.2 / +294.8 ps
+     - +12.0 / +14.7 / +8.5 ps
+
+At sign-off the RAM inputs read +82.7, +48.0 and +24.0 ps of hold at SS, TT
+and FF (the repair's +4.0 ps at FF is the same pin with the 20 ps added), and
+the worst hold is an engine input at FF. The worst setup path is the held-word
+loop of ``u_unit0``, from ``bypass`` to ``pending_data``, as in release 1.0.
 
 Setup after routing is 12.3 ps better than in release 1.0 (+11.9 ps at SS).
+
+Clocks
+------
+
+``make check-clocks`` on the final database, from the ``clk`` pin to every
+register and RAM clock pin of the core clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion (limit 350 ps)
+     - Skew (limit 80 ps)
+     - RAM clock pins
+     - Release 1.0, insertion and skew
+   * - SS
+     - 340.8 ps
+     - 64.2 ps
+     - 276.7 to 298.3 ps
+     - 330.4 ps, 55.8 ps
+   * - TT
+     - 268.9 ps
+     - 55.4 ps
+     - 213.5 to 236.7 ps
+     - 266.4 ps, 46.8 ps
+   * - FF
+     - 235.4 ps
+     - 57.8 ps
+     - 177.6 to 200.9 ps
+     - 232.6 ps, 47.2 ps
+
+The earliest sink at every corner is the RAM clock pin of ``u_slot2``, so the
+skew is the RAM's lead on the latest register. It came out 64.2 ps at SS
+against the 66 ps that the tree stage allowed on placement wires, so the 14 ps
+kept for extraction was not needed here. The control clock read 292.8 ps and
+7.6 ps at SS.
 
 Hold buffers
 ------------
 
-``make count-cells`` on the stage databases (wires estimated from placement),
-hold buffers by the pin that they feed:
+``make count-cells`` on the stage databases (wires estimated from placement)
+and on the final database (its own parasitics), hold buffers by the pin that
+they feed:
 
 .. list-table::
    :header-rows: 1
@@ -98,41 +154,54 @@ hold buffers by the pin that they feed:
      - 1.1, after the tree
      - 1.1, global route
      - 1.0, final
+     - 1.1, final
    * - RAM input pins
      - 3,169
      - 2,514
      - 2,598
      - 3,317
+     - 2,874
    * - Flop D from an input port
      - 1,586
      - 1,179
      - 1,389
      - 2,026
+     - 2,072
    * - Flop D, register to register
      - 692
      - 1,157
      - 1,318
      - 854
+     - 1,410
    * - Flop SI from an input port
      - 37
      - 6
      - 6
      - 39
+     - 12
    * - Flop SI, register to register
      - 3,983
      - 143
      - 173
      - 4,445
+     - 194
    * - Clock gate or scan enable
      - 3
      - 2
      - 2
      - 3
+     - 2
    * - Total
      - 9,470
      - 5,001
      - 5,486
      - 10,684
+     - 6,564
+
+The final database holds 6,564 hold buffers of 67,476 cells, against 10,684
+of 71,369 in release 1.0, so the goal of at most 7,000 is met in this run. The
+repair after routing added most to the input-port endpoints (683), which keep
+their 20 ps margin there.
 
 The RAM inputs now hold at least 30 ps of hold at the tree's repair (28.9 to
 30.2 ps at FF on placement wires, worst input of each RAM), where release 1.0
