@@ -220,14 +220,14 @@ router's overflow on later rows.
      - 0 from the router with the fix
      - not read
    * - Development run of release 1.1 (`hold_recovery_trial.rst`_)
-     - repair after routing
-     - +24.2 ps (routed, extracted), all clocks
+     - SIGNOFF PASS, GDS, hand-off set
+     - +24.1 ps, all clocks, modes and corners
      - not read apart
      - 0
-     - +10.0 ps (FF, against the repair's targets)
+     - +8.5 ps
      - 0
-     - 0 from the router, 0 markers
-     - 9,247 um2 after the tree
+     - 0 from the router, no deck marker beyond a stock block's
+     - 9,366 um2
 
 From the clock-tree rows on, clocks are propagated through the built tree, repair
 works at SS and FF in one session, and the hold column gives the worse of the two

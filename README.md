@@ -21,9 +21,13 @@ flow is on main: RAM clocks ahead of their writers, scan chains reordered along
 the clock tree, hold margins derived for each repair stage, the access-point
 fix of the repair after routing, and hand-off constraints and models that are
 read back without the block's own scripts. One development run of this flow
-has been made (runs/hold_recovery_trial.rst). The release's uninterrupted
-`make signoff` has not been run yet, so the figures below are still those of
-release 1.0.
+has been made (runs/hold_recovery_trial.rst), a `make signoff` in a fresh
+clone that took a later tree script during the run. It ended in
+`SIGNOFF PASS` with the own checks passing 10 of 10, with 6,564 hold buffers of
+67,476 cells (10,684 of 71,369 in release 1.0), setup +24.1 ps, hold +8.5 ps,
++24.0 ps of hold at the RAM inputs at FF, and 340.8 ps of insertion and 64.2 ps
+of skew at SS. The release's uninterrupted `make signoff` at one commit has not
+been run yet, so the table below still gives release 1.0's figures.
 
 ## Releases
 
@@ -150,7 +154,9 @@ the uninterrupted run at f9bbd98, 2,439 s in a clean run of 9eb3dfe, and
 machine), and the routing of the changed nets inside the repair after routing,
 which takes one or two attempts of 15 to 40 minutes each. The router's time
 depends on the machine's other load, so plan for the upper end when the machine
-is shared.
+is shared. The development run of release 1.1 took 14,719 s beside other jobs,
+3,335 s of it in detailed routing and 4,894 s in the repair after routing,
+whose first route attempt stopped with DRT-1231.
 
 ## Documents
 
