@@ -285,10 +285,26 @@ tighter padding, and stays within the 350 ps cap. Clock power rose 0.45 mW with
 the 529 branch pads and the 37 RAM buffers. Every other figure is held or
 better.
 
+After the run, the hand-off set of main was built on a copy of this run's final
+database and read back against this run's sign-off report, with the views
+written again by main's model writer:
+
+.. code-block:: text
+
+   check-handoff: PASS func SS, 3806 port slacks within 0.1 ps of sign-off's
+   check-handoff: PASS shift FF, 3811 port slacks within 0.1 ps of sign-off's
+   check-handoff: the faulty constraints fail as they must
+   check-handoff: PASS models func SS, 3805 port slacks within 1.0 ps below sign-off's and 0.05 ps above
+   check-handoff: PASS models shift FF, 3810 port slacks within 1.0 ps below sign-off's and 0.05 ps above
+
+All six modes and corners passed both checks (3,806 to 3,811 port slacks for
+the constraints, 3,805 to 3,810 for the models).
+
 Not run or not checked
 ----------------------
 
 This is not the release run: the clone took the tree script of a later commit
 during the run, the repair after routing still had release 1.0's routing, and
-the hand-off constraints and model checks of main were not part of it. The
+the hand-off constraints and model checks of main ran only afterwards, on a
+copy of its final database. The
 times are long because other jobs shared the machine.
