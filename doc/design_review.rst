@@ -193,9 +193,9 @@ Review of release 1.1
 ---------------------
 
 The plan's section on the hold-buffer recovery was reviewed against the
-requirements and the figures of release 1.0. The rows stay open until the
-release's uninterrupted ``make signoff`` has covered them. The development run
-(runs/hold_recovery_trial.rst) gives the figures so far.
+requirements and the figures of release 1.0. Each row is closed by the
+release's uninterrupted ``make signoff`` at commit 0fb1192
+(runs/signoff_release_1_1.rst).
 
 .. list-table::
    :header-rows: 1
@@ -219,11 +219,10 @@ release's uninterrupted ``make signoff`` has covered them. The development run
        goal 7,000.
      - ``make check-clocks`` at SS, TT and FF, RAM hold at FF and
        ``make count-cells`` on the release run
-     - open: the release run is pending. In the development run the final
-       database held 6,564 hold buffers, the RAM inputs +24.0 ps of hold at
-       FF at sign-off, and ``make check-clocks`` read 340.8, 268.9 and
-       235.4 ps of insertion and 64.2, 55.4 and 57.8 ps of skew at SS, TT
-       and FF, the RAM pins included.
+     - passed: the final database holds 6,564 hold buffers (``make count-cells``),
+       the RAM inputs +24.1 ps of hold at FF at sign-off, and
+       ``make check-clocks`` read 341.1, 269.2 and 235.4 ps of insertion and
+       64.5, 55.7 and 57.9 ps of skew at SS, TT and FF, the RAM pins included.
    * - B
      - A RAM sink group of its own joins the register tree near the root, so
        about 155 ps of each side's path is not common at FF and the 5%
@@ -235,16 +234,17 @@ release's uninterrupted ``make signoff`` has covered them. The development run
        above their gate, two levels below the root.
      - RAM hold at the tree's repair and at sign-off, FF, with the clock paths
        of the worst RAM input in the run record
-     - open: the release run is pending. At the tree's repair in the
-       development run the worst RAM input (``u_slot2``) parts from its
-       writer two levels below the root, and the derates take 9.4 ps of a
-       21.2 ps offset (doc/plan.rst, RAM clock). At its sign-off the RAM
-       inputs held +24.0 ps at FF.
+     - passed: at sign-off the RAM inputs hold at least +24.1 ps at FF. The
+       worst one (``u_unit2``'s write data) parts from its writer at
+       ``clkbuf_2_3_0_clk``, two levels below the root, so 13.5 ps of
+       pessimism is removed; its clock paths are in the run record. At the
+       tree's repair the worst FF hold was +0.3 ps, at a flop, with the RAM
+       pins timed with 20 ps more uncertainty than sign-off's.
    * - C
      - Removing hold buffers raises the SLVT share, which could cross 32% if
        1.0 were near it.
      - minor
      - No change: 1.0 has 4.3% SLVT.
      - ``make check-cells`` on the release run
-     - open: the release run is pending. ``make check-cells`` read 4.6% SLVT
-       on the development run's final database.
+     - passed: ``make check-cells`` read 4.6% SLVT (3,082 of 67,476 cells)
+       on the final database, against the limit of 32%.

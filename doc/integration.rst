@@ -6,11 +6,11 @@ and the cloud transcoder carries eight of them. This page gives you what the
 chip must provide around it: the views, placement, clock, port timing, power
 and scan. The port behaviour is in doc/interface.rst and the structure in
 doc/plan.rst. The files and checks below are those that ``make handoff`` builds
-on main, for release 1.1. Every figure comes from the uninterrupted
-``make signoff`` of release 1.0 at commit f9bbd98 (runs/signoff_uninterrupted.rst)
-unless a section names another run. Release 1.1 changes the clocking of the RAM
-clock pins (Clock and reset), so its figures replace these once its release run
-is made.
+for release 1.1. Every figure comes from the uninterrupted ``make signoff`` of
+release 1.1 at commit 0fb1192 (runs/signoff_release_1_1.rst) unless a section
+names another run. Release 1.0 (commit f9bbd98) hands over the same files,
+except that its constraints are ``mds_func.sdc`` and ``mds_shift.sdc``, which
+need the sign-off command's helper and the block's clock network.
 
 Views
 -----
@@ -99,8 +99,9 @@ Known limits of the views:
 
 - The RAM ``fakeram_256x128`` has a typical view only, which every corner
   uses, with 10% derate on its delays. Every figure on a path into or out of
-  a RAM is therefore an estimate. At release 1.0's sign-off the closest such
-  path is a RAM write-data input, 3.1 ps of hold at FF.
+  a RAM is therefore an estimate. At release 1.1's sign-off the closest such
+  path is a RAM write-data input, 24.1 ps of hold at FF (3.1 ps in release
+  1.0).
 - The ``clk`` pin's minimum and maximum clock-tree arcs are written by the
   model writer without the derates, and no check compares them.
 - No chip-level run with these models has been made.
@@ -149,8 +150,7 @@ sum, for example:
    set_input_delay -max 767.49 -clock core_clk [get_ports -filter "direction == input" $engine_ports]
 
 A note at the head of the port delays names each reference register with its
-arrivals and the mean. On release 1.0's routed database, its stages run again at 9eb3dfe without the
-repair after routing, they were:
+arrivals and the mean. In the release run they were:
 
 .. list-table::
    :header-rows: 1
@@ -163,23 +163,26 @@ repair after routing, they were:
      - Mean over the registers
    * - ``core_clk``
      - SS / TT / FF
-     - 327.49 / 256.85 / 218.99 ps
-     - 277.64 / 220.04 / 187.09 ps
-     - 302.56 / 238.44 / 203.04 ps
+     - 342.26 / 266.97 / 227.93 ps
+     - 291.41 / 231.28 / 195.07 ps
+     - 316.83 / 249.13 / 211.50 ps
    * - ``ctrl_clk``
      - SS / TT / FF
-     - 314.05 / 243.24 / 204.05 ps
-     - 265.52 / 206.34 / 173.44 ps
-     - 289.78 / 224.79 / 188.75 ps
+     - 314.82 / 244.29 / 204.93 ps
+     - 265.13 / 206.35 / 174.18 ps
+     - 289.98 / 225.32 / 189.56 ps
    * - ``scan_clk``
      - SS / TT / FF
-     - 326.55 / 255.75 / 217.37 ps
-     - 278.25 / 220.80 / 188.35 ps
-     - 302.40 / 238.27 / 202.86 ps
+     - 340.12 / 267.20 / 227.14 ps
+     - 292.86 / 230.46 / 195.31 ps
+     - 316.49 / 248.83 / 211.22 ps
 
-Every clock arrival holds the ``BUFx4`` that the constraints put on ``clk``.
-It brings the clock to the loads of the ``clk`` net 5.77 ps late and 3.98 ps
-early at SS, and 3.15 and 2.27 ps at FF, which the note also gives.
+The reference registers differ by corner (at SS, ``u_unit2/pending_data[78]``
+for ``core_clk`` and ``u_regs/read_addr[4]`` for ``ctrl_clk``); each file
+names its own. Every clock arrival holds the ``BUFx4`` that the constraints
+put on ``clk``. It brings the clock to the loads of the ``clk`` net 5.78 ps
+late and 3.99 ps early at SS, 3.93 and 2.76 ps at TT, and 3.15 and 2.28 ps at
+FF, which the note also gives.
 
 Read the sequential cells with the clock gates' open-gate condition
 (``when : "(ENA) + (!ENA * SE)"`` on the ``GCLK`` arcs of the ``ICG`` cells)
@@ -211,8 +214,7 @@ path to one endpoint and its startpoint. A port's sign-off slack is the worst
 of the lines that start or end at it. A port that sign-off lists and a check
 cannot time fails, as does a line of the report that cannot be read.
 ``make signoff`` runs both checks once the sign-off command has ended. The
-results in the table come from release 1.0's routed database named above, with
-a sign-off timing run on it.
+results in the table come from the release run.
 
 .. list-table::
    :header-rows: 1
@@ -226,12 +228,14 @@ a sign-off timing run on it.
      - Each hand-off SDC alone in OpenSTA, with ``mds.v``, the corner's SPEF
        and the cell Liberty, at the endpoints of sign-off's lines
      - 0.1 ps either way
-     - 3,808 to 3,811 port slacks, largest difference 0.01 ps
+     - passed, 3,806 to 3,811 port slacks; the worst port of each interface
+       within 0.01 ps
    * - ``check-handoff-models``
      - The late model for setup and the early one for hold, under a wrapper,
        with the hand-off SDC's budgets
      - 1 ps below sign-off, 0.05 ps above
-     - 3,807 to 3,810 port slacks, largest difference 0.01 ps
+     - passed, 3,805 to 3,810 port slacks; the worst port of each interface
+       within 0.01 ps
 
 The constraints check takes its slack at the same endpoints as sign-off's
 lines. Where a worse path from another start hides a port's own worst path,
@@ -250,8 +254,9 @@ the ``clk`` net's loads, so that it counts from the clock edge at the pin: an
 input earlier by the capture's arrival, an output later by the launch's. The
 AXI4-Lite delays move from ``ctrl_clk`` to ``clk`` with the gate's insertion
 put back and are timed as two-cycle paths, as `Port timing`_ tells you to.
-They, ``scan_in[5]`` and ``scan_out[4]`` take ``ctrl_clk``'s 80 ps of setup
-uncertainty, since their registers are on that clock (``mds_pins.csv``).
+They take ``ctrl_clk``'s 80 ps of setup uncertainty, since their registers
+are on that clock (``mds_pins.csv``); in the release run only AXI4-Lite
+ports were, and every scan port was on the core clock.
 Where sign-off hides a port's own worst path, sign-off's slack is lowered by
 the gap from the constraints check. ``rst_n`` is not compared, because
 sign-off bounds it with ``set_max_delay -ignore_clock_latency`` while its model
@@ -320,41 +325,55 @@ Drive ``clk`` from the core clock tree at 800 MHz. The block's tree starts at
 the pin at the centre of the north edge. Its root buffer sits at the pin and
 feeds two first-level buffers near the die centre, from which the tree fans
 out. Insertion delay from ``clk`` to the clock pins, from ``make check-clocks`` on
-the final database at each corner:
+the release run's final database at each corner, with the flow's own
+extraction:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 21 21 21 21
+   :widths: 12 18 24 16 14 16
 
    * - Corner
      - Core registers, min to max
-     - Core registers, mean at the ports' reference
+     - Core port registers, min to max, mean
+     - Core registers, mean (budget reference)
      - RAM clock pins, min to max
      - Control registers, min to max
    * - SS
-     - 274.7 to 330.4 ps
-     - 303.2 ps
-     - 288.4 to 315.7 ps
-     - 285.6 to 292.1 ps
+     - 290.7 to 341.1 ps
+     - 295.7 to 341.1 ps, 319.2 ps
+     - 316.8 ps
+     - 276.7 to 298.3 ps
+     - 285.2 to 292.8 ps
    * - TT
-     - 219.5 to 266.4 ps
-     - 239.0 ps
-     - 233.2 to 248.5 ps
-     - 220.7 to 227.5 ps
+     - 229.1 to 269.2 ps
+     - 231.8 to 269.2 ps, 251.1 ps
+     - 249.1 ps
+     - 213.5 to 236.8 ps
+     - 220.5 to 228.6 ps
    * - FF
-     - 185.4 to 232.6 ps
-     - 203.6 ps
-     - 196.5 to 216.6 ps
-     - 184.5 to 191.7 ps
+     - 193.8 to 235.4 ps
+     - 195.5 to 231.6 ps, 213.3 ps
+     - 211.5 ps
+     - 177.6 to 200.9 ps
+     - 184.6 to 193.2 ps
 
-The skew over the core registers and RAMs is 55.8 ps at SS, 46.8 ps at TT and
-47.2 ps at FF, and 6.5 to 7.2 ps over the control registers. The mean is the
-register arrival that sign-off reads for the port budgets. The RAM figures come
-from ``scripts/check_clocks.tcl`` at a later commit, which reports the RAM
-clock pins apart, run on the same final database.
+The core clock has 2,290 port registers, those that a data input reaches or
+that reach an output, and the control clock 73 (185.6 to 193.2 ps at FF,
+mean 189.9 ps). The budget reference is the mean over all core registers
+that the hand-off constraints give (Hand-off constraints), from sign-off's
+parasitics. Each RAM clock pin runs ahead of the latest register by design
+(doc/plan.rst, RAM clock), so the skew over the core registers and RAMs is
+64.5 ps at SS, 55.7 ps at TT and 57.9 ps at FF, with the RAM pin of
+``u_slot2`` the earliest sink at every corner; over the control registers it
+is 7.6 to 8.6 ps. The register and port-register columns come from
+``scripts/check_clocks.tcl`` at a commit after the release's, which adds
+those lines, run on the same final database; the other columns are the
+release run's own ``make check-clocks``. Release 1.0 had 330.4 ps of
+insertion and 55.8 ps of skew at SS, with the RAM pins at 288.4 to 315.7 ps.
 
-Balance your engines' trees to the mean of these arrivals, since the port
-budgets count from the mean clock arrival at the block's port registers.
+Balance your engines' trees to the budget reference column, since the port
+budgets count from the clock arrival at the register nearest the mean arrival
+over the block's registers of that clock (RAMs excluded).
 
 The control clock is made inside the block. A clock gate after the divider
 passes every second rising edge of ``clk``, so the control clock rises every
@@ -370,7 +389,9 @@ running. The block holds the control clock's gate open while it is in reset.
 Port timing
 -----------
 
-The block's budgets count from the mean clock arrival at its port registers.
+The block's budgets count from the clock arrival at its reference register,
+the register nearest the mean arrival over its registers (Hand-off
+constraints).
 The slack is the worst of the port's paths inside the block at sign-off, in
 mode ``func`` (``shift`` for scan), with a ``BUFx4`` driver on each input and
 10 fF on each output.
@@ -388,57 +409,57 @@ mode ``func`` (``shift`` for scan), with a ``BUFx4`` driver on each input and
    * - ``e0_``
      - core
      - 440 ps
-     - 241.7 ps
-     - 9.2 ps
-     - 9.0 ps
+     - 263.6 ps
+     - 10.6 ps
+     - 10.9 ps
    * - ``e1_``
      - core
      - 440 ps
-     - 268.2 ps
-     - 13.4 ps
-     - 13.2 ps
+     - 295.4 ps
+     - 10.0 ps
+     - 10.3 ps
    * - ``e2_``
      - core
      - 440 ps
-     - 201.8 ps
-     - 15.2 ps
-     - 15.0 ps
+     - 197.2 ps
+     - 10.8 ps
+     - 11.0 ps
    * - ``e3_``
      - core
      - 440 ps
-     - 244.0 ps
-     - 13.5 ps
-     - 13.3 ps
+     - 230.4 ps
+     - 12.4 ps
+     - 12.6 ps
    * - ``fctx_``
      - core
      - 680 ps
-     - 50.6 ps
-     - 21.4 ps
-     - 21.2 ps
+     - 62.6 ps
+     - 17.3 ps
+     - 17.6 ps
    * - ``axi_``
      - control
      - 1,250 ps
-     - 881.6 ps
-     - 20.1 ps
-     - 12.7 ps
+     - 877.4 ps
+     - 20.6 ps
+     - 18.7 ps
    * - ``ctrl_phase``
      - core
      - 440 ps
-     - 533.4 ps
-     - 90.2 ps
-     - 90.4 ps
+     - 531.1 ps
+     - 95.0 ps
+     - 94.7 ps
    * - ``scan_in``, ``scan_out``
      - core, shift
      - 440 ps, 2,500 ps in ``shift``
-     - 325.9 ps
-     - 25.0 ps
-     - 24.8 ps
+     - 424.8 ps
+     - 21.1 ps
+     - 21.4 ps
 
 In mode ``shift`` every data port also carries the shift budget of 2,500 ps
 with a minimum of 0 on the shift clock, which is the third slack column. The
-slack figures come from sign-off's slack tables of the run, read by
-``scripts/timing_summary.py`` at a later commit. Setup binds at SS and hold at
-FF on every interface.
+slack figures come from sign-off's slack tables of the release run, read by
+``scripts/timing_summary.py``, which ``make signoff`` runs. Setup binds at SS
+and hold at FF on every interface.
 
 Every port has a flop at the pin. Time the AXI4-Lite ports as two-cycle paths
 between control edges: your master launches at control edge E and the block
@@ -474,14 +495,14 @@ sign-off power sources (``signoff/mds.power.toml``, written by
    * - Figure
      - Value
    * - Static drop, VDD
-     - 0.55% of the supply
+     - 0.65% of the supply
    * - Static drop, VSS
-     - 0.66% of the supply
+     - 0.62% of the supply
    * - Share of the block's 2% budget
-     - 33% at most (VSS)
+     - 33% at most (VDD)
    * - Average power, sustained workload (bench ``test=workload``), TT
-     - 77.5 mW, of which 63.0 mW in the ten RAMs at 4 mW each
-       by the specification
+     - 77.8 mW, of which 63.0 mW in the ten RAMs at 4 mW each
+       by the specification, and 5.4 mW in the clock network
 
 The 2% is the block's share from its M9 straps down to the cells. Your grid's
 drop from the supply to the bumps comes on top of it.
@@ -490,11 +511,15 @@ Scan
 ----
 
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]`` in mode ``shift``
-(``scan_en`` = 1), clocked from ``clk`` at up to 100 MHz. The chains invert
-(the scan flops have only an inverted output), and each holds 1,250 flops
-(chain 7: 1,249), cut from the die in vertical strips of equal flop count.
-Chain 5 starts on a control register and chain 4 ends on one, so
-``scan_in[5]`` and ``scan_out[4]`` are timed on the control registers.
+(``scan_en`` = 1), clocked from ``clk`` at up to 100 MHz. The scan flops have
+only an inverted output, and each holds 1,250 flops (chain 7: 1,249). After
+the clock tree is built, the chains are cut from one depth-first walk of the
+tree, so that neighbours on a chain share a leaf buffer (8,912 of 9,991
+links); chain 7 inverts from ``scan_in`` to ``scan_out`` and the others do
+not. Every chain starts and ends on a core register, so all ``scan_in`` and
+``scan_out`` ports are timed on the core clock (``mds_pins.csv``). Release
+1.0's chains were vertical strips of the die, and its ``scan_in[5]`` and
+``scan_out[4]`` were timed on control registers.
 
 ``scan_en`` is a static mode pin. Change it only between shift and capture,
 and hold it at 0 in functional operation. Its paths are timed on the shift

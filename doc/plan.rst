@@ -141,49 +141,74 @@ the placement runs in runs/README.rst, before the clock tree and hold repair.
 ``make count-cells`` counts the final database by class and, where the names
 allow, by unit. Synthesis flattens the design, so a cell keeps its unit only
 when it is a register, a RAM or a cell named after a unit's net. The table
-below is from the clean ``make signoff`` run at f9bbd98. No logic is added
-or removed to reach a size.
+below is from the uninterrupted ``make signoff`` runs of release 1.0 at
+f9bbd98 and release 1.1 at 0fb1192 (runs/signoff_release_1_1.rst). No logic is
+added or removed to reach a size.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 15 15 15 15
 
    * - Class
-     - Instances
-     - Area (um2)
+     - 1.0 instances
+     - 1.0 area (um2)
+     - 1.1 instances
+     - 1.1 area (um2)
    * - Scan flops
+     - 9,999
+     - 3,646.9
      - 9,999
      - 3,646.9
    * - Clock gates
      - 119
      - 33.0
+     - 119
+     - 33.0
    * - Clock-tree buffers and inverters
      - 1,810
      - 504.7
+     - 2,025
+     - 528.9
    * - Hold buffers
      - 10,684
      - 778.9
+     - 6,564
+     - 478.5
    * - Other buffers and inverters from repair
      - 7,042
      - 736.7
+     - 7,054
+     - 740.6
    * - Other combinational cells
      - 41,612
      - 3,933.4
+     - 41,612
+     - 3,933.5
    * - Tie cells
+     - 103
+     - 4.5
      - 103
      - 4.5
    * - Standard cells in all
      - 71,369
      - 9,638.1
+     - 67,476
+     - 9,365.9
    * - RAM macros
+     - 10
+     - 14,044.8
      - 10
      - 14,044.8
    * - Tap cells
      - 6,355
      - 185.3
+     - 6,355
+     - 185.3
    * - Filler cells
      - 500,798
      - 14,225.9
+     - 509,676
+     - 14,498.1
 
 By unit, from the names:
 

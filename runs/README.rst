@@ -228,6 +228,16 @@ router's overflow on later rows.
      - 0
      - 0 from the router, no deck marker beyond a stock block's
      - 9,366 um2
+   * - Release 1.1, uninterrupted ``make signoff`` at 0fb1192
+       (`signoff_release_1_1.rst`_)
+     - SIGNOFF PASS, GDS, hand-off set
+     - +23.1 ps, all clocks, modes and corners
+     - not read apart
+     - 0
+     - +9.9 ps
+     - 0
+     - 0 from the router, no deck marker beyond a stock block's
+     - 9,366 um2
 
 From the clock-tree rows on, clocks are propagated through the built tree, repair
 works at SS and FF in one session, and the hold column gives the worse of the two
@@ -325,6 +335,7 @@ Records
 - `clock_tree_ram_tap.rst`_
 - `eco_access_point.rst`_
 - `hold_recovery_trial.rst`_
+- `signoff_release_1_1.rst`_
 
 .. _pdn_stacked_vias.rst: pdn_stacked_vias.rst
 .. _scan_enable_timing.rst: scan_enable_timing.rst
@@ -347,3 +358,4 @@ Records
 .. _clock_tree_ram_tap.rst: clock_tree_ram_tap.rst
 .. _eco_access_point.rst: eco_access_point.rst
 .. _hold_recovery_trial.rst: hold_recovery_trial.rst
+.. _signoff_release_1_1.rst: signoff_release_1_1.rst

@@ -12,7 +12,9 @@ Uninterrupted sign-off at one commit
 
 The outline goal (``die_area_um2`` at most 42,000) was in the limits, and
 ``signoff/pending`` was empty. Every figure that ``--record`` wrote is in
-runs/signoff.csv. The layout picture of this run is runs/routed.png.
+runs/signoff_1_0.csv (committed as runs/signoff.csv until release 1.1's run
+recorded its own). The layout picture of this run is runs/routed_1_0.png
+(committed as runs/routed.png until release 1.1).
 
 Stages
 ------

@@ -55,6 +55,21 @@ set_propagated_clock [all_clocks]
 # for each active edge, and leaves clock gates out.
 set latencies [::clock_arrival::latencies {}]
 
+# Registers at the ports, by instance name
+set port_registers {}
+set data_inputs [lmap port [get_ports -filter "direction == input"] {
+  if {[get_full_name $port] in {clk rst_n scan_en}} continue
+  set port
+}]
+foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] \
+    [get_fanin -to [get_ports -filter "direction == output"] -startpoints_only -flat]] {
+  set name [get_full_name $pin]
+  if {[string first / $name] >= 0} {
+    dict set port_registers [file dirname $name] 1
+  }
+}
+puts "clocks: $corner [dict size $port_registers] port registers"
+
 # Compare each clock with its limits
 set failures 0
 foreach clock {core_clk ctrl_clk} {
@@ -88,6 +103,30 @@ foreach clock {core_clk ctrl_clk} {
     set ram_times [lsort -real $ram_times]
     puts [format "clocks: %s %s %d RAM clock pins from %.1f to %.1f ps" $corner $clock \
       [llength $ram_times] [lindex $ram_times 0] [lindex $ram_times end]]
+  }
+
+  # Report the registers without the RAMs, and the port registers, for the same purpose
+  # A port register is one that an input port other than clk, rst_n and scan_en
+  # reaches, or that reaches an output port. These lines are figures only.
+  set register_times {}
+  set port_times {}
+  dict for {pin times} [dict get $latencies $clock] {
+    set name [get_full_name $pin]
+    if {[string match */u_macro/* $name]} continue
+    set time [expr {[lindex [dict values $times] 0] * 1e12}]
+    lappend register_times $time
+    if {[dict exists $port_registers [file dirname $name]]} {
+      lappend port_times $time
+    }
+  }
+  set register_times [lsort -real $register_times]
+  puts [format "clocks: %s %s %d registers from %.1f to %.1f ps, RAMs apart" $corner $clock \
+    [llength $register_times] [lindex $register_times 0] [lindex $register_times end]]
+  if {[llength $port_times]} {
+    set port_times [lsort -real $port_times]
+    puts [format "clocks: %s %s %d port registers from %.1f to %.1f ps, mean %.1f ps" $corner $clock \
+      [llength $port_times] [lindex $port_times 0] [lindex $port_times end] \
+      [expr {[tcl::mathop::+ {*}$port_times] / [llength $port_times]}]]
   }
   set insertion [lindex $latest 0]
   set skew [expr {$insertion - [lindex $earliest 0]}]
