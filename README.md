@@ -120,7 +120,7 @@ Open in release 1.1, each described in doc/integration.rst or the run record:
 
 ## Release 1.0
 
-Release 1.0 is commit f9bbd98, tagged `v1.0`. It hands the block to chip
+Release 1.0 is commit f9bbd98. It hands the block to chip
 integration as a hard macro. `make handoff` builds the set from a clean
 checkout into `build/handoff/`, and `make check-handoff` reads it back:
 
