@@ -25,8 +25,10 @@ unchanged.
 | 1.0 | f9bbd98 | signed off, `SIGNOFF PASS`, own checks 10 of 10 (runs/signoff_uninterrupted.rst) | `git checkout f9bbd98`, link `build/` to an empty folder, `make signoff` |
 | 1.1 | 0fb1192 | signed off, `SIGNOFF PASS`, own checks 13 of 13 (runs/signoff_release_1_1.rst) | `git checkout 0fb1192`, link `build/` to an empty folder, `make signoff` |
 
-Later commits on main add records, documents and report scripts only: the flow,
-constraints, RTL and testbench are those of 0fb1192.
+Later commits on main add records, documents, a RAM hold report
+(`scripts/report_ram_hold.tcl`) and report lines in `make check-clocks` that
+change no verdict: the flow, constraints, RTL and testbench are those of
+0fb1192.
 
 ## Targets and results
 
