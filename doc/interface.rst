@@ -392,7 +392,8 @@ addresses are ignored. Every register resets to 0 but ``ID``.
    * - 0x000
      - ``ID``
      - RO
-     - 31:16 0x4D44, 15:8 version 1, 7:0 ``LANES``.
+     - 31:16 0x4D44, 15:8 version, 7:0 ``LANES``. The version is 1 in
+       releases 1.0 and 1.1 and 2 in release 1.2.
    * - 0x004
      - ``CTRL``
      - RW
@@ -407,7 +408,9 @@ addresses are ignored. Every register resets to 0 but ``ID``.
      - RO
      - 0 ``ENGINES_IDLE``, 1 ``CORE_IN_RESET``, 2 ``TILE_QUEUED``,
        3 ``SCHED_BUSY`` (a tile active or queued, or a started row not yet
-       finished), 4 ``FCTX_LOADING``, 8:5 ``UNIT_BUSY`` per unit.
+       finished), 4 ``FCTX_LOADING``, 8:5 ``UNIT_BUSY`` per unit,
+       12:9 ``SLOT_FULL`` per slot. Bits 12:9 are reserved and read 0 in
+       releases 1.0 and 1.1.
    * - 0x010
      - ``TILE``
      - RW
@@ -445,6 +448,79 @@ addresses are ignored. Every register resets to 0 but ``ID``.
 The counters and the sticky bits sit in the core domain beside the events
 that they count, and the registers read them directly, so no single-cycle
 event is missed. A ``SB_CYCLES`` value saturates at 65,535.
+
+Slot state in STATE
+~~~~~~~~~~~~~~~~~~~
+
+In release 1.2, ``STATE.SLOT_FULL`` shows which publish slots hold a set. Bit
+9+k belongs to slot k, into which unit ``k`` publishes and from which unit
+``k+1 mod 4`` reads (Publishing). The bit rises once the last word of a
+published set has been written into the slot, and it falls when the reader
+releases the set. Neither edge shows at the ports, so the table below places
+each one in a window between port events.
+
+Bounds count ``clk`` edges. ``eN_start`` is counted at the edge that raises
+it, ``eN_done`` at the edge that samples it high, and a cost word at the edge
+of its transfer. A bound of n after an event at edge X means edge X+n or
+later, and n before it means edge X-n or earlier. Where a cell gives several
+bounds, each of them holds. The figures are those of the build with
+``LANES`` = 4.
+
+Superblock (r+1, c) reads the set (r, min(c+1, W-1)), so set (r, c) is first
+read by (r+1, max(c-1, 0)) and last read by (r+1, c-1), or by (r+1, W-1) when
+c = W-1. A unit publishes into its slot one set at a time, so each rise
+belongs to the set that unit ``k`` published last, and each fall to the set
+that the slot holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Edge of bit 9+k
+     - Earliest
+     - Latest
+   * - Rise for set (r, c)
+     - 263 after unit ``k``'s ``eN_done`` of (r, c), and 263 after its last
+       cost word of (r, c). 774 after unit ``k+1``'s ``eN_start`` of the last
+       superblock that reads the set that the slot held before.
+     - 1 before unit ``k``'s next ``eN_start``. 2 before unit ``k+1``'s
+       ``eN_start`` of the first superblock that reads (r, c).
+   * - Fall for set (r, c)
+     - 513 after unit ``k+1``'s ``eN_start`` of the last superblock that
+       reads (r, c).
+     - 7 before that superblock's last cost word is taken.
+
+The fall thus always comes before the last cost word of the releasing
+superblock is taken. The reader releases the set once it has read word 255
+from the slot, and that word still has to pass the cost pipeline. The rise
+can wait without bound while the slot still holds the previous set. This
+happens when unit ``k`` finishes a superblock before unit ``k+1`` has fetched
+that set for the last time, for example under back-pressure on unit
+``k+1``'s cost stream. Unit ``k`` then begins its publish only after the
+previous set has been released, and its next ``eN_start`` waits with it.
+
+The bit reads a fixed value in these states:
+
+- 0 while ``STATE.SCHED_BUSY`` reads 0. Every published set is released by a
+  superblock of its own tile, so the slots are empty once the last tile has
+  finished.
+- 1 while unit ``k`` waits to publish behind a set that the slot still
+  holds, from its ``eN_done`` until the fall window of that set opens.
+- 0 in reset. The datapath reset clears the bit on the edge after
+  ``STATE.CORE_IN_RESET`` rises (E+3 for a ``CTRL`` write at control edge E),
+  so the bit reads 0 from the second ``clk`` cycle of the reset. Because
+  ``CORE_IN_RESET`` rises at a control edge, a read that returns
+  ``CORE_IN_RESET`` = 1 also returns 0 in ``SLOT_FULL``. With ``rst_n``, the
+  bits are 0 from edge 5, counted as in Reset by ``rst_n``.
+- 0 after either reset until the first rise, which the table bounds from the
+  first superblock that publishes.
+
+A read of ``STATE`` returns every field as it stands in the ``clk`` cycle
+that ends at the control edge E at which the read handshake (``axi_arvalid``
+and ``axi_arready``) completes, that is, as ``clk`` edge E-1 left it. Bit
+9+k therefore reads 1 when the rise has come at edge E-1 or earlier and the
+fall has not. When E-1 lies at or after the earliest edge of a window and
+before its latest edge, either value is correct.
 
 Context readback
 ~~~~~~~~~~~~~~~~

@@ -14,3 +14,18 @@ mds,setup_slack_ns,0.023135
 mds,synth_cells,55014
 mds,timed_endpoints,44986
 mds,wire_length_um,652048
+mds_eco,bench_sb_cycles,2831
+mds_eco,bench_sb_interval,352
+mds_eco,cell_area_um2,9365.89
+mds_eco,core_area_um2,40005.7
+mds_eco,die_area_um2,41752.5
+mds_eco,excepted_endpoints,4
+mds_eco,exceptions,6
+mds_eco,hold_slack_ns,0.009861
+mds_eco,max_delays_ns,1.25
+mds_eco,period_ns,1.25
+mds_eco,power_mw,77.8027
+mds_eco,setup_slack_ns,0.023135
+mds_eco,synth_cells,55014
+mds_eco,timed_endpoints,44986
+mds_eco,wire_length_um,652048
