@@ -196,11 +196,50 @@ lappend changed_nets [feed_register [dict get $read_data 8] eco_read_data_8 AND2
 connect_supplies
 puts "eco: [llength $added] cells added"
 
+# Find the clock wires on M1 to M3 near the change
+# The router rips up a clock wire that runs over the pins of a new cell, so
+# the new cells are kept out of the rows under those wires. Each box covers a
+# wire and one site on either side of it.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+proc clock_wire_boxes {} {
+  global block site_width row_height
+  set boxes {}
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    set layer ""
+    set last ""
+    $decoder begin [$net getWire]
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+      if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]} {
+        set layer [[$decoder getLayer] getName]
+        set last ""
+      } elseif {$op in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+        set point [lrange [$decoder getPoint] 0 1]
+        if {$last ne "" && $layer in {M1 M2 M3}} {
+          lassign $last x0 y0
+          lassign $point x1 y1
+          lappend boxes [list [expr {min($x0, $x1) - $site_width}] [expr {min($y0, $y1) - $row_height / 2}] \
+            [expr {max($x0, $x1) + $site_width}] [expr {max($y0, $y1) + $row_height / 2}]]
+        }
+        set last $point
+      } elseif {$op in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
+        set via [expr {$op == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+        set layer [[$via getTopLayer] getName]
+      }
+    }
+  }
+  return $boxes
+}
+set clock_boxes [clock_wire_boxes]
+puts "eco: [llength $clock_boxes] clock wire segments on M1 to M3"
+
 # Legalize the new cells with every other cell locked
-# Only the new cells may move. Locked cells go back to PLACED afterwards, so
-# that later stages treat them as before.
+# Only the new cells may move, and not under a clock wire. Locked cells go
+# back to PLACED afterwards, so that later stages treat them as before.
 proc legalize_new_cells {} {
-  global block cells_before
+  global block cells_before clock_boxes
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before [$inst getName]]} {
@@ -208,7 +247,29 @@ proc legalize_new_cells {} {
       lappend locked $inst
     }
   }
+  set near 15000
+  set targets {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $cells_before [$inst getName]]} {
+      lappend targets [$inst getLocation]
+    }
+  }
+  set blockages {}
+  foreach box $clock_boxes {
+    lassign $box x0 y0 x1 y1
+    foreach target $targets {
+      lassign $target x y
+      if {$x > $x0 - $near && $x < $x1 + $near && $y > $y0 - $near && $y < $y1 + $near} {
+        lappend blockages [odb::dbBlockage_create $block {*}$box]
+        break
+      }
+    }
+  }
+  puts "eco: [llength $blockages] clock wire segments kept clear of new cells"
   detailed_placement
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }

@@ -28,7 +28,8 @@ proc value_of {table key fallback} {
 # eco.tcl), and every other resizer step (timing-driven placement makes place<n>,
 # repair_design wire<n> and load_slew<n>, buffer_ports input<n> and output<n>,
 # repair_timing rebuffer<n> and split<n>). A buffer or inverter with a synthesis
-# name (_<n>_) is netlist logic. Any other name, and any master outside the ASAP7
+# name (_<n>_), or one that release 1.2's ECO adds as logic (eco_ but not
+# eco_hold_), is netlist logic. Any other name, and any master outside the ASAP7
 # families below, leaves the instance without a class.
 set logic_families {^(A2O1A1I|A2O1A1O1I|O2A1O1I|AO|AOI|OA|OAI|AND|NAND|OR|NOR|XOR|XNOR|MAJ|MAJI|FA|HA)\d*x}
 set repair_names {^(place|wire|load_slew|max_cap|max_length|fanout|split|rebuffer|input|output)\d+$}
@@ -54,6 +55,7 @@ proc cell_class {inst} {
     if {[regexp {^(hold\d+$|eco_hold_)} $name]} { return hold }
     if {[regexp $repair_names $name]} { return repair }
     if {[regexp {^_\d+_$} $name]} { return logic }
+    if {[regexp {^eco_} $name]} { return logic }
     return ""
   }
   if {[regexp $logic_families $cell]} { return logic }
