@@ -248,3 +248,141 @@ release's uninterrupted ``make signoff`` at commit 0fb1192
      - ``make check-cells`` on the release run
      - passed: ``make check-cells`` read 4.6% SLVT (3,082 of 67,476 cells)
        on the final database, against the limit of 32%.
+
+Review of release 1.2
+---------------------
+
+The plan's ECO of release 1.2 (Release 1.2 ECO in doc/plan.rst) was reviewed
+against the requirements, the RTL, the sign-off configuration and release
+1.1's run record. Each row is closed by the run that it names. The
+development run (runs/eco_slot_full.rst) made the ECO on release 1.1's final
+database from the release run and signed it off with ``make signoff-eco``.
+The rows stay open for the release run of 1.2, one uninterrupted
+``make signoff`` in a fresh clone, which has not been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 26 18 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - D
+     - ``SLOT_FULL`` cannot be checked at an exact cycle from the
+       specification. Holding ``e1_cost_ready`` low for 40 cycles moves slot
+       0's release by 40 edges, and its refill follows ``e0_done`` by a
+       pipeline drain, 256 publish reads and two relay stages, none visible
+       at a port. The reference model keeps no slot state, so an exact check
+       either rejects a correct design or reads an internal name that the
+       gate-level runs lack.
+     - serious
+     - The specification gives ``SLOT_FULL`` as windows between port events
+       with bounds in clk edges (doc/interface.rst, Slot state in STATE),
+       derived in the plan (Slot flag timing). Exact values only in steady
+       states.
+     - ``test=slot_state`` and the window checks on every ``STATE`` read of
+       every run, on the RTL and in the gate-level runs, with eleven planted
+       faults
+     - passed on the development run: every bench run passes on the patched
+       RTL and in sign-off's gate-level runs of both netlists, and each of the
+       eleven planted faults fails the bench (sign-off's ``faults``). Open for
+       the release run.
+   * - E
+     - The ECO's configuration would judge release 1.1's RTL and testbench,
+       because the sign-off command resolves a design file's paths from the
+       project's root.
+     - serious
+     - ``make eco-copy`` writes ``build/eco/design.json``, whose RTL, bench
+       and model paths point into the patched copy. The command runs from
+       the root, so the lock is still compared.
+     - ``signoff run signoff/mds_eco.toml``: bench, coverage, mutants, rtl,
+       equiv and gatesim on the copy
+     - passed on the development run: ``signoff run signoff/mds_eco.toml``
+       ended in ``SIGNOFF PASS`` with bench, coverage, mutants, rtl, equiv and
+       gatesim on the copy. Open for the release run.
+   * - F
+     - A hold repair at the margins of the repair after routing buffers
+       every endpoint under them, several hundred endpoints that already
+       pass sign-off.
+     - serious
+     - Every cell of release 1.1 is held while the new nets are repaired, and
+       hold buffers go only in front of the five read-data bits that the
+       change feeds. The route has no fallback that removes every wire.
+     - The goals ``cells_added``, ``cells_moved`` and ``nets_rerouted``, and
+       the ``frozen`` check
+     - passed on the development run: 37 cells added, none moved, removed
+       or resized, 66 nets routed again (61 changed nets and 5 neighbours that the router moved), and ``frozen`` passed.
+       Open for the release run.
+   * - G
+     - The ECO's goals and its testbench patch are outside the lock, so they
+       could move with the design.
+     - serious
+     - The lock is unchanged, and ``signoff/mds_eco.toml`` includes the same
+       locked limits. The testbench patch changes the five checks that
+       expected version 1 and adds checks. It also adds a hold of the engine
+       model's ``eN_done`` for ``test=slot_state``, which behaves as before
+       when it is off, so every existing run keeps its cycle count.
+     - Release review of ``eco/`` and ``signoff/mds_eco.toml``, and the
+       ``lock`` check
+     - passed: the lock is unchanged and ``lock`` passed in the development
+       run. The patch's removed lines are the five version checks and the
+       engine model's ``eN_done`` branch, and every existing run keeps its
+       cycle count.
+   * - H
+     - Nothing holds the ECO'd block to release 1.1's figures, because
+       ``record`` compares only the rows of its configuration's name.
+     - serious
+     - The ECO's rows in runs/signoff.csv start as copies of 1.1's, and
+       ``make signoff`` runs the ECO's configuration without ``--record``.
+     - ``record`` in the release run of 1.2
+     - passed on the development run: ``record`` held the ECO's figures
+       within 2% of release 1.1's rows. Open for the release run.
+   * - I
+     - The clock tree's frozen check compares cells and places, not wires,
+       and an ECO route can move clock wires at 341.1 ps of a 350 ps cap.
+     - minor
+     - The clock nets keep their wires, ``make eco-check-clock-wires``
+       compares them with release 1.1's in the DEF, and ``make check-clocks``
+       runs on the ECO'd database.
+     - ``make eco-check-clock-wires`` and ``make check-clocks`` on the ECO'd
+       database
+     - passed on the development run after a third route attempt: every
+       one of the 2,145 clock nets keeps its wires, and ``make check-clocks``
+       reads core insertion 341.1, 269.2 and 235.4 ps and skew 64.5, 55.7 and
+       57.9 ps at SS, TT and FF, as in release 1.1. The first attempt re-wired one control clock leaf
+       (runs/eco_slot_full.rst). Open for the release run.
+   * - J
+     - The new nets run about 270 um, not 150, from the south slots to the
+       north edge.
+     - minor
+     - An inverter beside each flag drives its wire. Repair may add slew
+       buffers to the new nets, within the goals.
+     - Slew and setup of the new paths at SS
+     - passed on the development run: the flag wires, up to 137 um, needed
+       no slew buffer behind their inverters, the new paths keep +283.4 ps of
+       setup at SS, and ``electrical`` passed.
+   * - K
+     - ``make four-state`` and ``make unit-checks`` read ``rtl/``, so in the
+       ECO's sign-off they would test 1.1's RTL, and CI runs only the frozen
+       configuration.
+     - minor
+     - ``make eco-four-state`` and ``make eco-unit-checks`` run on the copy,
+       and CI applies the patches and runs the patched testbench
+       (``make eco-bench``) beside the frozen one.
+     - CI on every landing, own checks in the release run
+     - passed on the development run, and CI runs ``make eco-bench``,
+       ``make eco-four-state`` and ``make eco-unit-checks`` on every landing
+       (8 of 8 steps in 13 minutes on a clean clone).
+   * - L
+     - The run-time estimate was low. The ECO adds about 1.5 hours, about
+       4.4 hours in all, and up to 30 GB in each route.
+     - minor
+     - Estimate corrected.
+     - Stage times in the release run of 1.2
+     - open: the release run of 1.2 has not been made. On the development
+       run, under other load, the ECO took about 45 minutes (14 in the edit, 31
+       in the route) and the sign-off command on its configuration about 36
+       minutes, with the hand-off set and own checks beside it.

@@ -12,6 +12,27 @@ names another run. Release 1.0 (commit f9bbd98) hands over the same files,
 except that its constraints are ``mds_func.sdc`` and ``mds_shift.sdc``, which
 need the sign-off command's helper and the block's clock network.
 
+Release 1.2
+-----------
+
+Release 1.2 changes the register map only: ``ID`` reads version 2, and
+``STATE`` bits 12:9 carry ``SLOT_FULL`` (doc/interface.rst, Registers and
+Slot state in STATE). Firmware can tell the releases apart by the version.
+No port, pin, pin order, clock, scan chain, supply or outline changes, and
+the abstract ``mds.lef`` of release 1.2 equals release 1.1's byte for byte
+(``make eco-check-lef``). Release 1.2 is an ECO on release 1.1's final
+database, so its layout keeps every cell of release 1.1 in place and every
+clock wire as it was (``make eco-check-clock-wires``).
+
+``make eco-views`` writes the hand-off set of release 1.2 from the ECO'd
+database into ``build/eco/handoff/``, with the same files as below. The
+layout, netlist, timing models, parasitics, constraints and pin table are
+rebuilt and read back by the same checks. Replace every file of release 1.1
+with release 1.2's, because the netlist, parasitics and models differ. The
+timing figures in the sections below are release 1.1's. Release 1.2's are in
+its run record, and they move only on the paths into ``axi_rdata`` bits
+12:8.
+
 Views
 -----
 

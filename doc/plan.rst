@@ -478,6 +478,67 @@ At W = 8 the rows settle exactly two columns apart, which is the lag that the
 start rule keeps anyway, so no unit ever waits for its slot. The legal width
 is therefore 1 to 8, and the scheduler refuses a wider tile.
 
+Slot flag timing
+~~~~~~~~~~~~~~~~
+
+Release 1.2 shows the four ``full`` flags in ``STATE.SLOT_FULL``. Their edges
+are not visible at the ports, so the interface specification (Registers, Slot
+state in STATE) bounds each edge by port events. The bounds follow from the
+register stages below, with ``LANES`` = 4. The rise is counted from the edge
+that samples ``eN_done`` with the cost stream already taken. The pin register
+sets ``done_seen``, the update pipeline is found empty in that cycle at the
+earliest, and the publish phase then grants one working-set read a cycle. Word
+255 passes the RAM request register, the RAM and the capture, then the two
+relay stages of the slot, and its write sets ``full``. The ``sb_done`` that
+ends the publish needs one stage more to reach ``eN_start`` through
+``running`` and ``unit_start``, so the flag always leads the writer's next
+start. A publish that waits on a full slot starts its reads in the first cycle
+with the flag low, which puts the next rise 261 cycles after the fall. The
+fall is counted from the reader's ``eN_start``. The fetch issues a read every
+second cycle, and the read of word 255 sets ``slot_release`` through the slot
+read-enable register. That word still needs the capture, the average stage,
+two passes through the first lane stage, the other two lane stages and the
+output queue before the engine can take it, so the fall always leads the last
+cost word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 54 12
+
+   * - Bound
+     - Stages
+     - Cycles
+   * - Rise after ``eN_done`` or the last cost word
+     - ``done_seen`` 1, publish phase 1, 256 reads 255, request, RAM and
+       capture 3, relay and write 2, flag 1
+     - 263
+   * - Rise before the writer's next ``eN_start``
+     - ``sb_done``, ``running``, ``unit_start`` and pin 4, against relay,
+       write and flag 3
+     - 1
+   * - Rise before the reader's ``eN_start``
+     - ``unit_start`` on the full flag 1, pin 1
+     - 2
+   * - Rise after the previous fall
+     - 256 reads 255, request, RAM and capture 3, relay and write 2, flag 1
+     - 261
+   * - Rise after the reader's ``eN_start`` for the previous set
+     - fall 513, then rise 261
+     - 774
+   * - Fall after the reader's ``eN_start``
+     - 256 fetch reads 510, read enable 1, release 1, flag 1
+     - 513
+   * - Fall before the last cost word
+     - slot read and capture 3, average 1, first lane stage 2, lane stages 2
+       and 3 2, queue 1, transfer 1, against read enable, release and flag 3
+     - 7
+
+Readbacks of the unit can take port cycles from the publish and the fetch,
+which only delays an edge. In a core reset, ``core_reset`` rises at the
+control edge two ``clk`` edges after the ``CTRL`` write and clears the flags
+on the next edge, so no ``STATE`` read returns a set flag together with
+``CORE_IN_RESET``.
+
 Above-context store
 -------------------
 
@@ -928,6 +989,63 @@ Known risks
      - M7 straps joined to M6 and M8 at every crossing, dense M8 and M9
        straps, sources under the bumps.
 
+Release 1.2 ECO
+---------------
+
+Release 1.2 adds ``STATE.SLOT_FULL`` and sets the ``ID`` version to 2
+(doc/interface.rst, Registers). The RTL stays frozen as released in 1.1, and
+the change is made as an ECO on release 1.1's final database. The RTL and
+testbench changes are patches in ``eco/``, which ``make eco-copy`` applies to a
+copy of the sources in ``build/eco/src``. ``make eco-synth`` synthesizes the
+copy with the frozen synthesis script, and that netlist is the reference of
+the equivalence check.
+
+In the netlist the change feeds five bits of the read-data register
+(``axi_rdata`` 12:8). Each bit takes the new term through one gate in front
+of its D pin, so every old path into the register is kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Bits
+     - New D input
+   * - 12:10
+     - Old D, or (load and STATE selected and ``full`` of slot 3 to 1)
+   * - 9
+     - Old D, or (load and STATE selected and ``full`` of slot 0), or (load
+       and ID selected)
+   * - 8
+     - Old D, and not (load and ID selected)
+
+Load is the condition under which the register takes the selected value:
+``axi_arready`` high, ``ctrl_reset`` low, and no refused readback. With STATE
+or ID selected a readback can only be refused while one is pending and the
+core is in reset, so the load term is built from five register outputs. The
+two decodes are built from the ten ``read_addr`` register bits. The new
+logic is 19 cells: ten for the decodes and the load term, five in front of
+the read-data bits, and an inverter beside each ``full`` flag that drives the
+flag's long wire to the north edge.
+
+The flags are clocked by the core clock and the read-data register by the
+control clock, one core period apart at the worst alignment, so setup has
+several hundred ps to spare at SS. Hold is the binding check. At FF the control clock
+reaches the read-data register later than the core clock reaches the flags,
+and the handshake register sits beside the read-data register, so the new
+terms arrived 5 to 19 ps short of hold on placement estimates. Buffers in
+front of each D pin take the new paths to 25 ps on those estimates, to cover
+the difference from extracted wires. They delay the old paths into the five
+bits too, which still keep over 250 ps of setup slack at SS. The development
+run needed 18 such buffers (runs/eco_slot_full.rst).
+
+Every other cell is held for the ECO's repair, so no other endpoint changes.
+A block-wide hold repair at the margins of the repair after routing would
+buffer several hundred endpoints that already pass sign-off. Only the nets
+whose pins change lose their wires, and the clock nets keep theirs, which
+``make eco-check-clock-wires`` compares with release 1.1's after the route.
+The ECO's goals in its sign-off configuration are no cell moved, at most 100
+cells added and at most 400 nets routed again.
+
 RTL freeze
 ----------
 
@@ -982,6 +1100,11 @@ adaptation and published set. Its runs are named by their plusargs.
    * - ``test=pipeline``
      - The update-pipeline model's counterexample: updates A, A, B, A with
        gaps, about ten arrays packed into three words.
+   * - ``test=slot_state`` (release 1.2)
+     - ``STATE.SLOT_FULL`` with each slot empty, being written, full and just
+       released, with a writer waiting on a full slot, at the edges of each
+       window, and in and after both resets. Every other run also checks
+       every ``STATE`` read against the windows.
 
 The project's own scripts cover what the sign-off command does not measure:
 a four-state Icarus run (``make four-state``), a scan shift through every

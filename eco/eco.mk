@@ -8,9 +8,12 @@ ECO_PATCHES := eco/slot_full_rtl.patch eco/slot_full_tb.patch
 ECO_SIGNOFF_OUT := build/signoff/mds_eco
 ECO_OWN_OUT := build/own_checks_eco
 
-# Files of the ECO's database that the frozen stage rules must not remake
-ECO_FINAL := final.odb final.spef final.def final.v final_pg.v final.gds eco.odb eco_placed.odb
-ECO_MAKE = $(MAKE) --no-print-directory FLOW=$(ECO_FLOW) $(foreach file,$(ECO_FINAL),-o $(ECO_FLOW)/$(file))
+# Make on the ECO's database through the frozen rules
+# The frozen rule for eco.odb would rebuild it from a routed database that the
+# ECO's folder does not have, so make takes eco.odb as old and never remakes it.
+# The later files keep their dates, so the views and the hand-off set follow the
+# ECO's final database.
+ECO_MAKE = $(MAKE) --no-print-directory FLOW=$(ECO_FLOW) -o $(ECO_FLOW)/eco.odb
 
 # Run an ECO step into its log, as run_step does for the flow
 define run_eco_step

@@ -238,6 +238,34 @@ router's overflow on later rows.
      - 0
      - 0 from the router, no deck marker beyond a stock block's
      - 9,366 um2
+   * - Repeated routes of release 1.1's repair after routing
+       (`route_repeat.rst`_)
+     - routed, extracted, not signed off
+     - +23.14 to +23.49 ps, all clocks, FF and SS
+     - not read apart
+     - not read
+     - +5.74 to +9.86 ps, FF
+     - not read
+     - 0 from the router
+     - not read
+   * - Release 1.2 ECO, first route (`eco_slot_full.rst`_)
+     - SIGNOFF PASS, one clock leaf re-wired
+     - +23.1 ps, all clocks, modes and corners
+     - not read apart
+     - 0
+     - +9.1 ps
+     - 0
+     - 0 from the router, no deck marker beyond a stock block's
+     - 9,369 um2
+   * - Release 1.2 ECO, development run (`eco_slot_full.rst`_)
+     - SIGNOFF PASS, GDS, hand-off set
+     - +23.1 ps, all clocks, modes and corners
+     - not read apart
+     - 0
+     - +9.3 ps
+     - 0
+     - 0 from the router, no deck marker beyond a stock block's
+     - 9,369 um2
 
 From the clock-tree rows on, clocks are propagated through the built tree, repair
 works at SS and FF in one session, and the hold column gives the worse of the two
@@ -359,3 +387,5 @@ Records
 .. _eco_access_point.rst: eco_access_point.rst
 .. _hold_recovery_trial.rst: hold_recovery_trial.rst
 .. _signoff_release_1_1.rst: signoff_release_1_1.rst
+.. _route_repeat.rst: route_repeat.rst
+.. _eco_slot_full.rst: eco_slot_full.rst

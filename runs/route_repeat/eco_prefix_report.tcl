@@ -1,0 +1,371 @@
+# Repair after routing up to the route input
+
+source flow/platform.tcl
+
+# Read the slow, typical and fast corners
+set corners {SS TT FF}
+define_corners {*}$corners
+suppress_message STA 1212
+foreach corner $corners {
+  foreach lib [corner_libs $corner] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $build_dir/routed.odb
+set_thread_count $threads
+set_wire_parasitics
+set_flow_dont_use
+set block [ord::get_db_block]
+
+# Set the router's wires aside
+# Extraction rewrites every wire it reads into one ordered path and drops the
+# router's patch rectangles. On such wires the router's first pass reported
+# close to a million violations. Each net therefore gets a copy for extraction,
+# and the untouched nets get their own wires back before routing.
+set router_wires {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  set wire [$net getWire]
+  $wire detach
+  [odb::dbWire_create $net] append $wire
+  dict set router_wires [$net getName] $wire
+}
+puts "eco: [dict size $router_wires] routed nets set aside before extraction"
+
+# Extract the routed wires
+# ASAP7 has one set of extraction rules, so every corner reads the same SPEF.
+define_process_corner -ext_model_index 0 X
+proc extract_routed {path} {
+  global platform_dir corners
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $path
+  foreach corner $corners {
+    read_spef -corner $corner $path
+  }
+}
+
+# Start incremental routing from the router's saved guides
+set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock M5-$clock_max_layer
+set_global_routing_layer_adjustment $signal_min_layer-$signal_max_layer 0.25
+global_route -start_incremental
+
+# Extract and mark the routed wires as the parasitics source
+# With the global-route estimate as the source, repair stops on the read SPEF
+# with EST-0104 (inconsistent parasitics state).
+extract_routed $build_dir/routed.spef
+est::set_parasitics_src detailed_routing
+
+# Read the constraints on the extracted clock tree
+# Port budgets count from the registers' mean clock arrival, so the SDC is read
+# only once the tree has its extracted delays.
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+set_propagated_clock [all_clocks]
+set_ram_hold_margin
+report_stage_slack "eco: extracted" $corners
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Record every cell and the pins of every net before repair
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set nets_before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set nets_before [$net getName] [net_pins $net]
+}
+
+# Check the routed placement
+# This also sets up the detailed placer, without which repair_tie_fanout stops
+# with a floating-point exception in legalCellPos.
+check_placement
+
+# Give every load of the tie-low cell its own tie
+# Synthesis maps a single tie-low cell for the whole design. Its net to the 103
+# constant loads (cost bits 15:13 and a few flops) reaches 351 ps of slew.
+repair_tie_fanout */TIELOx1_ASAP7_75t_R/L
+
+# Upsize the drivers of nets over the slew limit
+# repair_design is left out. On the guides that detailed routing saved, it stops
+# with RSZ-0074 (a net's route reaches 1 of its pins). Once the tie net is split,
+# the misses are a few buffer inputs at the end of long wires, so each driver
+# takes the next drive strength of its own family and threshold.
+proc next_drive {master} {
+  global dont_use_cells flow_dont_use
+  if {![regexp {^(.+)x(\d+)(f?)_ASAP7_75t_(\w+)$} $master -> family drive suffix vt]} {
+    return ""
+  }
+  set best ""
+  set best_drive 1e9
+  foreach lib_cell [get_lib_cells */${family}x*_ASAP7_75t_$vt] {
+    set name [get_name $lib_cell]
+    if {![regexp "^${family}x(\\d+)f?_ASAP7_75t_${vt}\$" $name -> candidate]} continue
+    if {$candidate <= $drive || $candidate >= $best_drive} continue
+    set banned 0
+    foreach pattern [concat $dont_use_cells $flow_dont_use] {
+      if {[string match $pattern $name]} { set banned 1 }
+    }
+    if {!$banned} {
+      set best $name
+      set best_drive $candidate
+    }
+  }
+  return $best
+}
+set upsized 0
+for {set round 0} {$round < 3} {incr round} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set slew_report [utl::teeStringEnd]
+  set drivers {}
+  foreach line [split $slew_report "\n"] {
+    if {![regexp {^(\S+/\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} continue
+    foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"] {
+      dict set drivers [get_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  if {![dict size $drivers]} break
+  foreach name [dict keys $drivers] {
+    set master [get_property [get_cells $name] ref_name]
+    set larger [next_drive $master]
+    if {$larger eq ""} {
+      puts "eco: no larger drive for $name ($master)"
+      continue
+    }
+    replace_cell $name $larger
+    incr upsized
+  }
+}
+puts "eco: $upsized drivers upsized for slew"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Repair setup at SS and hold at every corner
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 10
+
+# Buffer the hold endpoints that repair leaves behind
+# repair_timing -hold stops with endpoints short of the margin (RSZ-0064), and
+# each of those gets a buffer ahead of its load pin. So does every endpoint of an
+# input port under 20 ps, because with 10 ps sign-off read an engine input 1.5 ps
+# short once the block was routed again. A margin of 20 ps for the whole block
+# held 9,045 endpoints and did not finish in 30 minutes.
+set hold_buffer BUFx2_ASAP7_75t_R
+set leftover_count 0
+foreach round {1 2} {
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -slack_max 20 -group_path_count 5000 -endpoint_path_count 1] {
+    set from_port [expr {[string first / [get_full_name [get_property $path startpoint]]] < 0}]
+    if {$from_port || [get_property $path slack] < 10} {
+      lappend endpoints [get_property $path endpoint]
+    }
+  }
+  set pins {}
+  foreach pin [lsort -unique $endpoints] {
+    set setup [get_property $pin slack_max]
+    if {[string first / [get_full_name $pin]] >= 0 && (![string is double -strict $setup] || $setup >= 40)} {
+      lappend pins $pin
+    }
+  }
+  if {![llength $pins]} break
+
+  # Insert only after the search, which each insertion invalidates
+  foreach pin $pins {
+    incr leftover_count
+    insert_buffer -buffer_cell $hold_buffer -load_pins [list $pin] \
+      -buffer_name eco_hold_$leftover_count -net_name eco_hold_net_$leftover_count
+  }
+  repair_timing -hold -hold_margin 10
+  puts "eco: hold round $round, $leftover_count endpoints buffered so far"
+}
+report_stage_slack "eco: repaired" $corners
+
+# Legalize with the unchanged cells locked
+# Only new and resized cells may move. Locked cells go back to PLACED afterwards,
+# so that later stages treat them as before.
+connect_supplies
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+  if {[dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Find the nets whose pins changed or moved
+# These are the nets on every new, resized, moved or turned cell, and every net
+# that is new or has other pins than before (split nets, tie nets).
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    dict set changed $name 1
+  }
+}
+
+# Give the untouched nets their own wires back
+set kept 0
+dict for {name wire} $router_wires {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [dict exists $changed $name]} {
+    odb::dbWire_destroy $wire
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  $wire attach $net
+  incr kept
+}
+
+# Route again the kept wires that cross a gcell line on a pin of their net
+# The router cuts wires at the edges of its work regions, which lie on gcell
+# lines, and stops with DRT-1231 when a region holds a wire end on a pin but not
+# that pin's access point. A kept wire that runs along a pin across a gcell line
+# leaves such an end once a later pass puts a region edge on that line.
+set grid [$block getGCellGrid]
+set x_lines [$grid getGridX]
+set y_lines [$grid getGridY]
+proc line_between {lines low high} {
+  set index [lsearch -sorted -integer -bisect $lines $high]
+  return [expr {$index >= 0 && [lindex $lines $index] >= $low}]
+}
+proc crosses_line {box} {
+  global x_lines y_lines
+  lassign $box x_min y_min x_max y_max
+  expr {($x_min < $x_max && [line_between $x_lines $x_min $x_max]) || ($y_min < $y_max && [line_between $y_lines $y_min $y_max])}
+}
+set decoder [odb::dbWireDecoder]
+set crossing 0
+foreach name [dict keys $router_wires] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [dict exists $changed $name]} continue
+
+  # Collect the pin shapes that reach over a gcell line
+  set pin_shapes {}
+  foreach iterm [$net getITerms] {
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      set box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      if {[crosses_line $box]} {
+        lappend pin_shapes [list [$layer getName] $box "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach pin_box [$bpin getBoxes] {
+        set box [list [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]]
+        if {[crosses_line $box]} {
+          lappend pin_shapes [list [[$pin_box getTechLayer] getName] $box [$bterm getName]]
+        }
+      }
+    }
+  }
+  if {![llength $pin_shapes]} continue
+
+  # Decode the wire into centre lines and via points per layer
+  set pieces {}
+  set layer ""
+  set last ""
+  $decoder begin [$net getWire]
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+      set layer [[$decoder getLayer] getName]
+      set last ""
+    } elseif {$op in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$last eq ""} {
+        set last $point
+      }
+      dict lappend pieces $layer [concat $last $point]
+      set last $point
+    } elseif {$op in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA] && $last ne ""} {
+      set via [expr {$op == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      dict lappend pieces [[$via getBottomLayer] getName] [concat $last $last]
+      set layer [[$via getTopLayer] getName]
+      dict lappend pieces $layer [concat $last $last]
+    }
+  }
+
+  # Check the extent of the wire over each of those pin shapes
+  foreach pin_shape $pin_shapes {
+    lassign $pin_shape layer box pin
+    if {![dict exists $pieces $layer]} continue
+    lassign $box pin_x0 pin_y0 pin_x1 pin_y1
+    set extent {}
+    foreach piece [dict get $pieces $layer] {
+      lassign $piece x0 y0 x1 y1
+      set overlap [list [expr {max(min($x0, $x1), $pin_x0)}] [expr {max(min($y0, $y1), $pin_y0)}] \
+        [expr {min(max($x0, $x1), $pin_x1)}] [expr {min(max($y0, $y1), $pin_y1)}]]
+      if {[lindex $overlap 0] > [lindex $overlap 2] || [lindex $overlap 1] > [lindex $overlap 3]} continue
+      if {![llength $extent]} {
+        set extent $overlap
+      } else {
+        set extent [list [expr {min([lindex $extent 0], [lindex $overlap 0])}] [expr {min([lindex $extent 1], [lindex $overlap 1])}] \
+          [expr {max([lindex $extent 2], [lindex $overlap 2])}] [expr {max([lindex $extent 3], [lindex $overlap 3])}]]
+      }
+    }
+    if {[llength $extent] && [crosses_line $extent]} {
+      puts "  $name crosses a gcell line on $pin ($layer $extent)"
+      dict set changed $name 1
+      incr crossing
+      incr kept -1
+      break
+    }
+  }
+}
+puts "eco: $crossing kept wires cross a gcell line on a pin and are routed again"
+
+# Remove the wires of the changed nets
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [llength $locked] cells held in place, [dict size $changed] nets to route, $kept nets keep their wires"
+
+# Route the changed nets globally
+global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+write_db $build_dir/eco_placed.odb
+
+# List the hold of every input-port endpoint at FF before the route
+set paths [find_timing_paths -corner FF -path_delay min -from [all_inputs -no_clocks] -slack_max 1000 \
+  -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+set channel [open $build_dir/preroute_FF.port_hold w]
+foreach path $paths {
+  puts $channel [format "%s %s %s %.3f" [get_full_name [get_property $path endpoint]] \
+    [get_name [get_property $path endpoint_clock]] [get_full_name [get_property $path startpoint]] \
+    [get_property $path slack]]
+}
+close $channel
+puts "prefix: [llength $paths] input-port paths before the route, worst [format %.2f [get_property [lindex $paths 0] slack]] ps at FF"
