@@ -18,50 +18,58 @@ f9bbd98) stays signed off and buildable from its commit. The RTL is frozen at
 commit 664f8cb (doc/plan.rst, RTL freeze), and both releases build it
 unchanged.
 
+Release 1.2 adds `STATE.SLOT_FULL` and `ID` version 2 as an ECO on release
+1.1's final database. It is **not released yet**: its sign-off configuration
+passed on a development run (runs/eco_slot_full.rst), and the release run, one
+uninterrupted `make signoff` in a fresh clone, has not been made.
+
 ## Releases
 
 | Release | Commit | Status | How to build |
 |---|---|---|---|
 | 1.0 | f9bbd98 | signed off, `SIGNOFF PASS`, own checks 10 of 10 (runs/signoff_uninterrupted.rst) | `git checkout f9bbd98`, link `build/` to an empty folder, `make signoff` |
 | 1.1 | 0fb1192 | signed off, `SIGNOFF PASS`, own checks 13 of 13 (runs/signoff_release_1_1.rst) | `git checkout 0fb1192`, link `build/` to an empty folder, `make signoff` |
+| 1.2 | not yet | ECO signed off on a development run of main (runs/eco_slot_full.rst); release run not made | main: link `build/` to an empty folder, `make signoff` builds release 1.1, the ECO and both hand-off sets |
 
-Later commits on main add records, documents, a RAM hold report
-(`scripts/report_ram_hold.tcl`) and report lines in `make check-clocks` that
-change no verdict: the flow, constraints, RTL and testbench are those of
-0fb1192.
+On main, `rtl/`, `tb/`, `constraints/` and `flow/` are still those of
+0fb1192, so `make` rebuilds release 1.1's final database. Release 1.2's
+changes are patches and scripts in `eco/`, its sign-off configuration
+`signoff/mds_eco.toml`, and the make targets in `eco/eco.mk`.
 
 ## Targets and results
 
-Every figure below comes from one uninterrupted `make signoff` in a fresh
-clone with an empty `build/`: release 1.1 at commit 0fb1192
+The figures of releases 1.1 and 1.0 come from one uninterrupted `make signoff`
+in a fresh clone with an empty `build/`: release 1.1 at commit 0fb1192
 (runs/signoff_release_1_1.rst, figures in runs/signoff.csv) and release 1.0 at
-commit f9bbd98 (runs/signoff_uninterrupted.rst).
+commit f9bbd98 (runs/signoff_uninterrupted.rst). Those of release 1.2 come
+from the development run of its ECO on release 1.1's final database
+(runs/eco_slot_full.rst), which is not a release run.
 
-| Target | Limit | Release 1.1 | Release 1.0 |
-|---|---|---|---|
-| Superblock of 512 updates (bench `test=worst`) | 3,200 cycles | 2,831 | 2,831 |
-| Block interval, steady state (bench `test=workload`) | 800 cycles | 352 | 352 |
-| Setup, both modes, SS, TT and FF, routed | 0 ps | +23.1 ps (func, SS) | +13.1 ps |
-| Hold, both modes, SS, TT and FF, routed | 0 ps | +9.9 ps (func and shift, FF) | +3.1 ps |
-| Hold at the RAM inputs, FF | 20 ps (goal of 1.1) | +24.1 ps | +3.1 ps |
-| Hold buffers in the final database | 7,000 (goal of 1.1) | 6,564 | 10,684 |
-| Core clock insertion, SS | 350 ps | 341.1 ps | 330.4 ps |
-| Control clock insertion, SS | 420 ps | 292.8 ps | 292.1 ps |
-| Skew, core and control, SS, TT, FF | 80 ps | 64.5 ps (core, SS, RAM pins included), 8.6 ps (control) | 55.8 ps, 7.2 ps |
-| Static IR drop per rail | 2% | 0.65% VDD, 0.62% VSS | 0.55%, 0.66% |
-| DRC | no marker beyond a stock block's | none | none |
-| LVS, routing, equivalence, slew, gate-level simulation | clean | clean | clean |
-| Die area, outline | 42,000 um2 | 41,752 um2 (203.47 x 205.20 um) | the same |
-| Starting utilization | 53% | 53% | 53% |
-| Banned cell instances | 0 | 0 | 0 |
-| SLVT share | 32% of cells | 4.6% | 4.3% |
-| Cells (no fill, tap, decap) | about 50,000 | 58,770 placed, 67,476 final | 58,770, 71,369 |
-| Cell area | | 9,366 um2 | 9,638 um2 |
-| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% |
-| Mutants caught, all and control | 85%, 70% | 93% (28 of 30), 100% (20 of 20) | the same |
-| Average power, sustained workload, TT | | 77.8 mW, 63.0 mW of it in the RAMs | 77.5 mW |
-| Hand-off constraints against sign-off's port slacks | 0.1 ps | 3,806 to 3,811 ports a mode and corner, passed | not checked |
-| Hand-off models against sign-off's port slacks | never kinder (0.05 ps), 1 ps below | 3,805 to 3,810 ports a mode and corner, passed | not checked |
+| Target | Limit | Release 1.1 | 1.2 ECO, development run | Release 1.0 |
+|---|---|---|---|---|
+| Superblock of 512 updates (bench `test=worst`) | 3,200 cycles | 2,831 | 2,831 | 2,831 |
+| Block interval, steady state (bench `test=workload`) | 800 cycles | 352 | 352 | 352 |
+| Setup, both modes, SS, TT and FF, routed | 0 ps | +23.1 ps (func, SS) | +23.1 ps | +13.1 ps |
+| Hold, both modes, SS, TT and FF, routed | 0 ps | +9.9 ps (func and shift, FF) | +9.3 ps (func, FF, input port) | +3.1 ps |
+| Hold at the RAM inputs, FF | 20 ps (goal of 1.1) | +24.1 ps | +24.1 ps | +3.1 ps |
+| Hold buffers in the final database | 7,000 (goal of 1.1) | 6,564 | 6,582 | 10,684 |
+| Core clock insertion, SS | 350 ps | 341.1 ps | 341.1 ps | 330.4 ps |
+| Control clock insertion, SS | 420 ps | 292.8 ps | 293.1 ps | 292.1 ps |
+| Skew, core and control, SS, TT, FF | 80 ps | 64.5 ps (core, SS, RAM pins included), 8.6 ps (control) | 64.5 ps, 8.7 ps | 55.8 ps, 7.2 ps |
+| Static IR drop per rail | 2% | 0.65% VDD, 0.62% VSS | 0.65%, 0.62% | 0.55%, 0.66% |
+| DRC | no marker beyond a stock block's | none | none | none |
+| LVS, routing, equivalence, slew, gate-level simulation | clean | clean | clean | clean |
+| Die area, outline | 42,000 um2 | 41,752 um2 (203.47 x 205.20 um) | the same | the same |
+| Starting utilization | 53% | 53% | 53% | 53% |
+| Banned cell instances | 0 | 0 | 0 | 0 |
+| SLVT share | 32% of cells | 4.6% | 4.6% | 4.3% |
+| Cells (no fill, tap, decap) | about 50,000 | 58,770 placed, 67,476 final | 67,513 final | 58,770, 71,369 |
+| Cell area | | 9,366 um2 | 9,369 um2 | 9,638 um2 |
+| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% |
+| Mutants caught, all and control | 85%, 70% | 93% (28 of 30), 100% (20 of 20) | 93% (28 of 30), 100% | the same |
+| Average power, sustained workload, TT | | 77.8 mW, 63.0 mW of it in the RAMs | 77.8 mW | 77.5 mW |
+| Hand-off constraints against sign-off's port slacks | 0.1 ps | 3,806 to 3,811 ports a mode and corner, passed | 3,805 to 3,811 ports a mode and corner, passed | not checked |
+| Hand-off models against sign-off's port slacks | never kinder (0.05 ps), 1 ps below | 3,805 to 3,810 ports a mode and corner, passed | 3,804 to 3,810 ports a mode and corner, passed | not checked |
 
 Core setup after placement with an ideal clock was -27.9 ps against a floor of
 -62 ps, and control +560.8 ps against -125 ps (`make place`, both runs).
@@ -70,6 +78,57 @@ RAM timing and power rest on a typical-only view, so paths through the RAMs
 and the IR drop are estimates. The block is 35% over the planned
 50,000 cells, mostly in flops and hold buffers, with `LANES` at its minimum
 of 4 (doc/plan.rst, Size and LANES).
+
+## Release 1.2
+
+Release 1.2 is the block's first change of function: `STATE` bits 12:9 show
+which publish slots hold a set (`SLOT_FULL`), and `ID` reads version 2
+(doc/interface.rst, Registers and Slot state in STATE). It is made as an ECO
+on release 1.1's final database, with `rtl/`, `tb/`, `constraints/` and
+`flow/` left as released:
+
+- `eco/slot_full_rtl.patch` and `eco/slot_full_tb.patch` change a copy of the
+  sources in `build/eco/src` (`make eco-copy`). The copy is synthesized with
+  the frozen script, and that netlist is the equivalence reference. A design
+  file for sign-off points into the copy, so `signoff/mds_eco.toml` judges the
+  patched RTL and testbench with the same locked limits.
+- `eco/slot_full.tcl` finds the registers by query and adds 19 cells and 18
+  hold buffers in free sites beside the logic they join, with no cell moved and
+  no clock wire touched (doc/plan.rst, Release 1.2 ECO). The route keeps every
+  other wire and has no fallback to a full route.
+- The testbench patch adds `test=slot_state` and checks every `STATE` read of
+  every run against the windows of the specification. Eleven planted faults
+  under `tests/faults/slot_full_*` each fail it.
+- The ECO's record rows copy release 1.1's, and `make signoff` runs its
+  configuration without `--record`, so every figure is held within 2% of
+  release 1.1's.
+
+On the development run (runs/eco_slot_full.rst), `signoff run
+signoff/mds_eco.toml` ended in `SIGNOFF PASS` (31 passed), with 37 cells
+added, none moved or removed, and 66 nets routed again against the goals of
+100 and 400. The abstract equals release 1.1's, and every clock net kept its
+wires. The own checks on the ECO'd block passed 16 of 16, the hand-off checks after
+the hand-off set was rebuilt from the ECO's database. The release run, one uninterrupted `make signoff` in a
+fresh clone, has not been made, so release 1.2 is not released.
+
+Open in release 1.2:
+
+- The release run. It rebuilds release 1.1's database first, which takes
+  most of its time.
+- The repair after routing in `flow/eco.tcl` orders its hold buffers by STA
+  pin handles, which are memory addresses, so each run of that stage writes a
+  different database with the same slacks, and the route then differs
+  (runs/route_repeat.rst). Four routes of release 1.1 read +23.14 to
+  +23.49 ps of setup at SS, +5.74 to +9.86 ps of hold at FF and 652,044 to
+  652,059 um of wire. An input-port hold repair needs about 30 ps to survive a
+  route, not the 20 ps that the stage uses. Sorting the endpoints by name makes
+  the stage repeat, but the flow is frozen as released, so the fix is not
+  applied, and the ECO meets release 1.1's database within that spread.
+- The first route of the ECO moved a control clock leaf over the read-data
+  register. The ECO now keeps its cells out of the rows under clock wires,
+  which held every clock wire in one route.
+- The `SLOT_FULL` bounds are given for `LANES` = 4, the built size.
+- Everything listed open for release 1.1 below stays open.
 
 ## Release 1.1
 
@@ -175,7 +234,12 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` needs the Debian package
 | `make route`, `make gds` | Clock tree, repair, routing, repair after routing, fill, final netlist and GDS. |
 | `make views`, `make check-views` | The abstract and the timing models of each corner, and their read-back. |
 | `make handoff`, `make check-handoff` | The hand-off set, and its read-back with flat timing at each corner. |
-| `make signoff` | Every stage to GDS and the hand-off set, the sign-off command and the own checks. On 8 threads it has taken from 9,852 to 12,162 s (2.75 to 3.4 hours) in clean runs of releases 1.0 and 1.1 (10,540 s for 1.1), and it needs about 30 GB of memory during the repair after routing. |
+| `make signoff` | Release 1.1's stages to GDS and its hand-off set, the ECO of release 1.2 and its hand-off set, the sign-off command on both configurations and the own checks on both databases. On 8 threads the release 1.1 part has taken from 4,965 to 12,162 s (1.4 to 3.4 hours) in clean runs: 4,965 s for commit c70a30e on another machine, and 9,852 to 12,162 s on this one (10,540 s for the release run of 1.1). The ECO part adds about an hour and a half (Release 1.2). It needs about 30 GB of memory during the repair after routing and 14 GB in each route. |
+| `make eco-copy`, `make eco-synth` | The patched copy of the sources in `build/eco/src` with its design file for sign-off, and its synthesis with the frozen script. |
+| `make eco-route`, `make eco-gds`, `make eco-views` | The ECO on release 1.1's final database, its route, fill, GDS and new-path report, and its hand-off set in `build/eco/handoff`. |
+| `make eco-bench`, `make eco-four-state`, `make eco-unit-checks` | The patched testbench, four-state check and unit checks on the patched copy. |
+| `make eco-check-lef`, `make eco-check-clock-wires` | The ECO's abstract against release 1.1's, and its clock wires against release 1.1's, each with a `-fault` target that must fail. |
+| `make signoff-eco` | The ECO part of `make signoff` alone, on an existing release 1.1 database. |
 | `make check-cells`, `make count-cells`, `make check-clocks`, `make scan-shift` | Own checks: banned cells and SLVT share, cell count by class, insertion delay and skew, scan shift. |
 
 Results go to `build/`, which you may link to a cache folder.
