@@ -107,9 +107,10 @@ On the development run (runs/eco_slot_full.rst), `signoff run
 signoff/mds_eco.toml` ended in `SIGNOFF PASS` (31 passed), with 37 cells
 added, none moved or removed, and 66 nets routed again against the goals of
 100 and 400. The abstract equals release 1.1's, and every clock net kept its
-wires. The own checks on the ECO'd block passed 16 of 16, the hand-off checks after
-the hand-off set was rebuilt from the ECO's database. The release run, one uninterrupted `make signoff` in a
-fresh clone, has not been made, so release 1.2 is not released.
+wires. The own checks on the ECO'd block passed 16 of 16, the hand-off checks
+after the hand-off set was rebuilt from the ECO's database. The release run,
+one uninterrupted `make signoff` in a fresh clone, has not been made, so
+release 1.2 is not released.
 
 Open in release 1.2:
 
