@@ -171,7 +171,6 @@ dict for {slot inst} $slot_full {
 # Bits 12:9 are SLOT_FULL when STATE is read. ID now reads version 2, so bit 9
 # is set and bit 8 cleared when ID is read.
 proc feed_register {inst name master_name inputs} {
-  global block
   set iterm [$inst findITerm D]
   set old_net [$iterm getNet]
   $iterm disconnect
@@ -181,18 +180,16 @@ proc feed_register {inst name master_name inputs} {
   }
   set out_net [add_cell $name $master_name $terms Y [list $inst]]
   $iterm connect $out_net
-  return $old_net
 }
-set changed_nets {}
 foreach slot {1 2 3} {
   set bit [expr {9 + $slot}]
-  lappend changed_nets [feed_register [dict get $read_data $bit] eco_read_data_$bit AO21x1_ASAP7_75t_R \
-    [list A1 $load_state A2 [dict get $full $slot] B OLD]]
+  feed_register [dict get $read_data $bit] eco_read_data_$bit AO21x1_ASAP7_75t_R \
+    [list A1 $load_state A2 [dict get $full $slot] B OLD]
 }
-lappend changed_nets [feed_register [dict get $read_data 9] eco_read_data_9 AO211x2_ASAP7_75t_R \
-  [list A1 $load_state A2 [dict get $full 0] B OLD C $load_id]]
-lappend changed_nets [feed_register [dict get $read_data 8] eco_read_data_8 AND2x2_ASAP7_75t_R \
-  [list A OLD B $load_id_n]]
+feed_register [dict get $read_data 9] eco_read_data_9 AO211x2_ASAP7_75t_R \
+  [list A1 $load_state A2 [dict get $full 0] B OLD C $load_id]
+feed_register [dict get $read_data 8] eco_read_data_8 AND2x2_ASAP7_75t_R \
+  [list A OLD B $load_id_n]
 connect_supplies
 puts "eco: [llength $added] cells added"
 

@@ -259,6 +259,18 @@ around it were not analysed further. The control clock reads 0.2 to 0.3 ps
 later with its wires unchanged, so the difference comes from the extracted
 parasitics of the new wires around them. The wire grew by the new nets.
 
+Repeatability
+-------------
+
+The ECO's edit gave the same database twice. A second session of
+``eco/slot_full.tcl`` on the same start, with the script as committed beside
+this section (an unused list removed), wrote an ``eco_placed.odb`` byte for byte
+equal to this run's (md5 ``22eecac0``), with the same log lines. The script orders everything by name or by
+the database's own order, never by STA handles. The route of one input repeats
+on this machine (runs/route_repeat.rst), so the ECO's route repeats for the
+same start. The start itself, release 1.1's final database, does not repeat
+from a clean build.
+
 Not run or not checked
 ----------------------
 
