@@ -266,6 +266,16 @@ router's overflow on later rows.
      - 0
      - 0 from the router, no deck marker beyond a stock block's
      - 9,369 um2
+   * - Release 1.2, uninterrupted ``make signoff`` at c460ff5, release 1.1's
+       database rebuilt and the ECO on it (`signoff_release_1_2.rst`_)
+     - SIGNOFF PASS on both configurations, GDS, both hand-off sets
+     - +23.5 ps, all clocks, modes and corners
+     - not read apart
+     - 0
+     - +3.1 ps (release 1.1's database in the same run: +5.2 ps)
+     - 0
+     - 0 from the router, no deck marker beyond a stock block's
+     - 9,369 um2
 
 From the clock-tree rows on, clocks are propagated through the built tree, repair
 works at SS and FF in one session, and the hold column gives the worse of the two
@@ -364,6 +374,7 @@ Records
 - `eco_access_point.rst`_
 - `hold_recovery_trial.rst`_
 - `signoff_release_1_1.rst`_
+- `signoff_release_1_2.rst`_
 
 .. _pdn_stacked_vias.rst: pdn_stacked_vias.rst
 .. _scan_enable_timing.rst: scan_enable_timing.rst
@@ -387,5 +398,6 @@ Records
 .. _eco_access_point.rst: eco_access_point.rst
 .. _hold_recovery_trial.rst: hold_recovery_trial.rst
 .. _signoff_release_1_1.rst: signoff_release_1_1.rst
+.. _signoff_release_1_2.rst: signoff_release_1_2.rst
 .. _route_repeat.rst: route_repeat.rst
 .. _eco_slot_full.rst: eco_slot_full.rst
