@@ -257,8 +257,9 @@ against the requirements, the RTL, the sign-off configuration and release
 1.1's run record. Each row is closed by the run that it names. The
 development run (runs/eco_slot_full.rst) made the ECO on release 1.1's final
 database from the release run and signed it off with ``make signoff-eco``.
-The rows stay open for the release run of 1.2, one uninterrupted
-``make signoff`` in a fresh clone, which has not been made.
+The release run of 1.2, one uninterrupted ``make signoff`` in a fresh clone
+at commit c460ff5 (runs/signoff_release_1_2.rst), closed the rows that waited
+for it.
 
 .. list-table::
    :header-rows: 1
@@ -286,10 +287,10 @@ The rows stay open for the release run of 1.2, one uninterrupted
      - ``test=slot_state`` and the window checks on every ``STATE`` read of
        every run, on the RTL and in the gate-level runs, with eleven planted
        faults
-     - passed on the development run: every bench run passes on the patched
-       RTL and in sign-off's gate-level runs of both netlists, and each of the
-       eleven planted faults fails the bench (sign-off's ``faults``). Open for
-       the release run.
+     - closed by the release run: every bench run passed on the patched RTL
+       and in sign-off's gate-level runs of both netlists, and each of the
+       eleven planted faults failed the bench (sign-off's ``faults``, 11 of
+       11).
    * - E
      - The ECO's configuration would judge release 1.1's RTL and testbench,
        because the sign-off command resolves a design file's paths from the
@@ -300,9 +301,9 @@ The rows stay open for the release run of 1.2, one uninterrupted
        the root, so the lock is still compared.
      - ``signoff run signoff/mds_eco.toml``: bench, coverage, mutants, rtl,
        equiv and gatesim on the copy
-     - passed on the development run: ``signoff run signoff/mds_eco.toml``
-       ended in ``SIGNOFF PASS`` with bench, coverage, mutants, rtl, equiv and
-       gatesim on the copy. Open for the release run.
+     - closed by the release run: ``signoff run signoff/mds_eco.toml`` ended
+       in ``SIGNOFF PASS`` (31 passed) with bench, coverage, mutants, rtl,
+       equiv and gatesim on the copy, and ``lock`` compared the lock.
    * - F
      - A hold repair at the margins of the repair after routing buffers
        every endpoint under them, several hundred endpoints that already
@@ -313,9 +314,9 @@ The rows stay open for the release run of 1.2, one uninterrupted
        change feeds. The route has no fallback that removes every wire.
      - The goals ``cells_added``, ``cells_moved`` and ``nets_rerouted``, and
        the ``frozen`` check
-     - passed on the development run: 37 cells added, none moved, removed
-       or resized, 66 nets routed again (61 changed nets and 5 neighbours that the router moved), and ``frozen`` passed.
-       Open for the release run.
+     - closed by the release run: 37 cells added, none moved, removed or
+       resized, 67 nets routed again against the goal of 400, and
+       ``frozen`` passed (66 in the development run).
    * - G
      - The ECO's goals and its testbench patch are outside the lock, so they
        could move with the design.
@@ -327,8 +328,8 @@ The rows stay open for the release run of 1.2, one uninterrupted
        when it is off, so every existing run keeps its cycle count.
      - Release review of ``eco/`` and ``signoff/mds_eco.toml``, and the
        ``lock`` check
-     - passed: the lock is unchanged and ``lock`` passed in the development
-       run. The patch's removed lines are the five version checks and the
+     - closed: the lock is unchanged and ``lock`` passed in the development
+       run and in the release run. The patch's removed lines are the five version checks and the
        engine model's ``eN_done`` branch, and every existing run keeps its
        cycle count.
    * - H
@@ -338,8 +339,8 @@ The rows stay open for the release run of 1.2, one uninterrupted
      - The ECO's rows in runs/signoff.csv start as copies of 1.1's, and
        ``make signoff`` runs the ECO's configuration without ``--record``.
      - ``record`` in the release run of 1.2
-     - passed on the development run: ``record`` held the ECO's figures
-       within 2% of release 1.1's rows. Open for the release run.
+     - closed by the release run: ``record`` held the ECO's figures within
+       2% of release 1.1's rows (17 of 17 items; worst hold 3.09 ps against the recorded 9.86 ps within 25 ps, moved by the budget reference register).
    * - I
      - The clock tree's frozen check compares cells and places, not wires,
        and an ECO route can move clock wires at 341.1 ps of a 350 ps cap.
@@ -349,11 +350,13 @@ The rows stay open for the release run of 1.2, one uninterrupted
        runs on the ECO'd database.
      - ``make eco-check-clock-wires`` and ``make check-clocks`` on the ECO'd
        database
-     - passed on the development run after a third route attempt: every
-       one of the 2,145 clock nets keeps its wires, and ``make check-clocks``
-       reads core insertion 341.1, 269.2 and 235.4 ps and skew 64.5, 55.7 and
-       57.9 ps at SS, TT and FF, as in release 1.1. The first attempt re-wired one control clock leaf
-       (runs/eco_slot_full.rst). Open for the release run.
+     - closed by the release run: all 2,145 clock nets kept their wires,
+       and ``make check-clocks`` read core insertion 340.9, 269.0 and
+       235.4 ps and skew 64.2, 55.5 and 57.9 ps at SS, TT and FF, the figures
+       of the run's own release 1.1 database (341.1 ps at SS in release 1.1's
+       release run, whose route differs). In the development run the first
+       route attempt had re-wired one control clock leaf
+       (runs/eco_slot_full.rst).
    * - J
      - The new nets run about 270 um, not 150, from the south slots to the
        north edge.
@@ -361,9 +364,9 @@ The rows stay open for the release run of 1.2, one uninterrupted
      - An inverter beside each flag drives its wire. Repair may add slew
        buffers to the new nets, within the goals.
      - Slew and setup of the new paths at SS
-     - passed on the development run: the flag wires, up to 137 um, needed
-       no slew buffer behind their inverters, the new paths keep +283.4 ps of
-       setup at SS, and ``electrical`` passed.
+     - closed by the release run: the flag wires needed no slew buffer behind
+       their inverters, the new paths keep +282.8 ps of setup at SS, and
+       ``electrical`` passed.
    * - K
      - ``make four-state`` and ``make unit-checks`` read ``rtl/``, so in the
        ECO's sign-off they would test 1.1's RTL, and CI runs only the frozen
@@ -373,16 +376,19 @@ The rows stay open for the release run of 1.2, one uninterrupted
        and CI applies the patches and runs the patched testbench
        (``make eco-bench``) beside the frozen one.
      - CI on every landing, own checks in the release run
-     - passed on the development run, and CI runs ``make eco-bench``,
-       ``make eco-four-state`` and ``make eco-unit-checks`` on every landing
-       (8 of 8 steps in 13 minutes on a clean clone).
+     - closed by the release run, whose own checks on the ECO'd block passed
+       16 of 16, ``eco-four-state`` and ``eco-unit-checks`` among them. CI
+       runs ``make eco-bench``, ``make eco-four-state`` and
+       ``make eco-unit-checks`` on every landing (8 of 8 steps in 14:52 on a
+       clean clone of c460ff5, beside the release run).
    * - L
      - The run-time estimate was low. The ECO adds about 1.5 hours, about
        4.4 hours in all, and up to 30 GB in each route.
      - minor
      - Estimate corrected.
      - Stage times in the release run of 1.2
-     - open: the release run of 1.2 has not been made. On the development
-       run, under other load, the ECO took about 45 minutes (14 in the edit, 31
-       in the route) and the sign-off command on its configuration about 36
-       minutes, with the hand-off set and own checks beside it.
+     - closed by the release run: the whole ``make signoff`` took 17,300 s (4.8
+       hours) on a machine about half as fast as the earlier one: release
+       1.1's part 10,881 s, the ECO's about 6,420 s (edit 342 s, route
+       1,179 s, sign-off command 2,546 s). Memory in use peaked at 21.6 GB,
+       and each route at 14.0 GB or less. The README gives the range.

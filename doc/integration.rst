@@ -30,8 +30,18 @@ layout, netlist, timing models, parasitics, constraints and pin table are
 rebuilt and read back by the same checks. Replace every file of release 1.1
 with release 1.2's, because the netlist, parasitics and models differ. The
 timing figures in the sections below are release 1.1's. Release 1.2's are in
-its run record, and they move only on the paths into ``axi_rdata`` bits
-12:8.
+its release run's record (runs/signoff_release_1_2.rst, Hand-off set), with
+the worst port slack of each interface at each mode and corner. Two things
+move there. The new paths into ``axi_rdata`` bits 12:8 keep at least
++282.8 ps of setup at SS and +20.2 ps of hold at FF. The core-clock port
+budgets of release 1.2 count from another reference register at FF and at TT
+in shift mode (the register nearest the mean arrival changed when the mean
+moved by hundredths of a picosecond), so its constraints carry input and
+output delays up to 2.5 ps apart from release 1.1's, and its worst input hold
+at FF is +3.1 ps (``e0_actx_wr_data[69]``, func) against +5.6 ps on the release
+1.1 database that its run rebuilt and +9.9 ps in release
+1.1's release run. Use release 1.2's constraints with its models; they were
+read back within 0.1 ps of sign-off's port slacks.
 
 Views
 -----

@@ -8,20 +8,18 @@ bit costs to its engine, and adapts the set with the symbols the engine
 returns. The block `mds` is one flat level on ASAP7 at 800 MHz under the
 yield-approved cell list, with ten 256x128 SRAM macros.
 
-![Routed design](runs/routed_small.png)
+![Routed design](runs/routed_eco_small.png)
 
-The block is **signed off** as release 1.1, the hold-buffer recovery. One
-uninterrupted `make signoff` in a fresh clone at commit 0fb1192 ended in
-`SIGNOFF PASS` (29 checks passed, none pending) with the own checks passing
-13 of 13, in 10,540 s (runs/signoff_release_1_1.rst). Release 1.0 (commit
-f9bbd98) stays signed off and buildable from its commit. The RTL is frozen at
-commit 664f8cb (doc/plan.rst, RTL freeze), and both releases build it
-unchanged.
-
-Release 1.2 adds `STATE.SLOT_FULL` and `ID` version 2 as an ECO on release
-1.1's final database. It is **not released yet**: its sign-off configuration
-passed on a development run (runs/eco_slot_full.rst), and the release run, one
-uninterrupted `make signoff` in a fresh clone, has not been made.
+The block is **signed off** as release 1.2, which adds `STATE.SLOT_FULL` and
+`ID` version 2 as an ECO on release 1.1's final database. One uninterrupted
+`make signoff` in a fresh clone at commit c460ff5 built release 1.1's database,
+the ECO and both hand-off sets, and ended in `SIGNOFF PASS` on both
+configurations (`mds` 29 passed, `mds_eco` 31 passed, none pending) with the
+own checks passing 13 of 13 on release 1.1's database and 16 of 16 on the
+ECO'd one, in 17,300 s (runs/signoff_release_1_2.rst). Releases 1.1 (commit
+0fb1192) and 1.0 (commit f9bbd98) stay signed off and buildable from their
+commits. The RTL is frozen at commit 664f8cb (doc/plan.rst, RTL freeze): all
+three releases build it unchanged, and release 1.2 patches a copy of it.
 
 ## Releases
 
@@ -29,7 +27,7 @@ uninterrupted `make signoff` in a fresh clone, has not been made.
 |---|---|---|---|
 | 1.0 | f9bbd98 | signed off, `SIGNOFF PASS`, own checks 10 of 10 (runs/signoff_uninterrupted.rst) | `git checkout f9bbd98`, link `build/` to an empty folder, `make signoff` |
 | 1.1 | 0fb1192 | signed off, `SIGNOFF PASS`, own checks 13 of 13 (runs/signoff_release_1_1.rst) | `git checkout 0fb1192`, link `build/` to an empty folder, `make signoff` |
-| 1.2 | not yet | ECO signed off on a development run of main (runs/eco_slot_full.rst); release run not made | main: link `build/` to an empty folder, `make signoff` builds release 1.1, the ECO and both hand-off sets |
+| 1.2 | c460ff5 | signed off, `SIGNOFF PASS` on `mds` and `mds_eco`, own checks 13 of 13 and 16 of 16 (runs/signoff_release_1_2.rst) | `git checkout c460ff5`, link `build/` to an empty folder, `make signoff`: it builds release 1.1's database, the ECO and both hand-off sets; release 1.2's set is `build/eco/handoff/` |
 
 On main, `rtl/`, `tb/`, `constraints/` and `flow/` are still those of
 0fb1192, so `make` rebuilds release 1.1's final database. Release 1.2's
@@ -38,24 +36,25 @@ changes are patches and scripts in `eco/`, its sign-off configuration
 
 ## Targets and results
 
-The figures of releases 1.1 and 1.0 come from one uninterrupted `make signoff`
-in a fresh clone with an empty `build/`: release 1.1 at commit 0fb1192
+Each release's figures come from its one uninterrupted `make signoff` in a
+fresh clone with an empty `build/`: release 1.2 at commit c460ff5
+(runs/signoff_release_1_2.rst), release 1.1 at commit 0fb1192
 (runs/signoff_release_1_1.rst, figures in runs/signoff.csv) and release 1.0 at
-commit f9bbd98 (runs/signoff_uninterrupted.rst). Those of release 1.2 come
-from the development run of its ECO on release 1.1's final database
-(runs/eco_slot_full.rst), which is not a release run.
+commit f9bbd98 (runs/signoff_uninterrupted.rst). Release 1.2's run rebuilt
+release 1.1's database, whose route differs from build to build (Release 1.2,
+open items), and made the ECO on it.
 
-| Target | Limit | Release 1.1 | 1.2 ECO, development run | Release 1.0 |
+| Target | Limit | Release 1.2 | Release 1.1 | Release 1.0 |
 |---|---|---|---|---|
 | Superblock of 512 updates (bench `test=worst`) | 3,200 cycles | 2,831 | 2,831 | 2,831 |
 | Block interval, steady state (bench `test=workload`) | 800 cycles | 352 | 352 | 352 |
-| Setup, both modes, SS, TT and FF, routed | 0 ps | +23.1 ps (func, SS) | +23.1 ps | +13.1 ps |
-| Hold, both modes, SS, TT and FF, routed | 0 ps | +9.9 ps (func and shift, FF) | +9.3 ps (func, FF, input port) | +3.1 ps |
+| Setup, both modes, SS, TT and FF, routed | 0 ps | +23.5 ps (func, SS) | +23.1 ps (func, SS) | +13.1 ps |
+| Hold, both modes, SS, TT and FF, routed | 0 ps | +3.1 ps (func, FF, input port `e0_actx_wr_data[69]`) | +9.9 ps (func and shift, FF) | +3.1 ps |
 | Hold at the RAM inputs, FF | 20 ps (goal of 1.1) | +24.1 ps | +24.1 ps | +3.1 ps |
-| Hold buffers in the final database | 7,000 (goal of 1.1) | 6,564 | 6,582 | 10,684 |
-| Core clock insertion, SS | 350 ps | 341.1 ps | 341.1 ps | 330.4 ps |
-| Control clock insertion, SS | 420 ps | 292.8 ps | 293.1 ps | 292.1 ps |
-| Skew, core and control, SS, TT, FF | 80 ps | 64.5 ps (core, SS, RAM pins included), 8.6 ps (control) | 64.5 ps, 8.7 ps | 55.8 ps, 7.2 ps |
+| Hold buffers in the final database | 7,000 (goal of 1.1) | 6,582 | 6,564 | 10,684 |
+| Core clock insertion, SS | 350 ps | 340.9 ps | 341.1 ps | 330.4 ps |
+| Control clock insertion, SS | 420 ps | 293.1 ps | 292.8 ps | 292.1 ps |
+| Skew, core and control, SS, TT, FF | 80 ps | 64.2 ps (core, SS, RAM pins included), 8.7 ps (control) | 64.5 ps, 8.6 ps | 55.8 ps, 7.2 ps |
 | Static IR drop per rail | 2% | 0.65% VDD, 0.62% VSS | 0.65%, 0.62% | 0.55%, 0.66% |
 | DRC | no marker beyond a stock block's | none | none | none |
 | LVS, routing, equivalence, slew, gate-level simulation | clean | clean | clean | clean |
@@ -63,13 +62,13 @@ from the development run of its ECO on release 1.1's final database
 | Starting utilization | 53% | 53% | 53% | 53% |
 | Banned cell instances | 0 | 0 | 0 | 0 |
 | SLVT share | 32% of cells | 4.6% | 4.6% | 4.3% |
-| Cells (no fill, tap, decap) | about 50,000 | 58,770 placed, 67,476 final | 67,513 final | 58,770, 71,369 |
-| Cell area | | 9,366 um2 | 9,369 um2 | 9,638 um2 |
+| Cells (no fill, tap, decap) | about 50,000 | 67,513 final (37 added by the ECO) | 58,770 placed, 67,476 final | 58,770, 71,369 |
+| Cell area | | 9,369 um2 | 9,366 um2 | 9,638 um2 |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% |
-| Mutants caught, all and control | 85%, 70% | 93% (28 of 30), 100% (20 of 20) | 93% (28 of 30), 100% | the same |
+| Mutants caught, all and control | 85%, 70% | 93% (28 of 30), 100% (20 of 20) | 93% (28 of 30), 100% (20 of 20) | the same |
 | Average power, sustained workload, TT | | 77.8 mW, 63.0 mW of it in the RAMs | 77.8 mW | 77.5 mW |
-| Hand-off constraints against sign-off's port slacks | 0.1 ps | 3,806 to 3,811 ports a mode and corner, passed | 3,805 to 3,811 ports a mode and corner, passed | not checked |
-| Hand-off models against sign-off's port slacks | never kinder (0.05 ps), 1 ps below | 3,805 to 3,810 ports a mode and corner, passed | 3,804 to 3,810 ports a mode and corner, passed | not checked |
+| Hand-off constraints against sign-off's port slacks | 0.1 ps | 3,805 to 3,811 ports a mode and corner, passed | 3,806 to 3,811 ports a mode and corner, passed | not checked |
+| Hand-off models against sign-off's port slacks | never kinder (0.05 ps), 1 ps below | 3,804 to 3,810 ports a mode and corner, passed | 3,805 to 3,810 ports a mode and corner, passed | not checked |
 
 Core setup after placement with an ideal clock was -27.9 ps against a floor of
 -62 ps, and control +560.8 ps against -125 ps (`make place`, both runs).
@@ -103,31 +102,49 @@ on release 1.1's final database, with `rtl/`, `tb/`, `constraints/` and
   configuration without `--record`, so every figure is held within 2% of
   release 1.1's.
 
-On the development run (runs/eco_slot_full.rst), `signoff run
-signoff/mds_eco.toml` ended in `SIGNOFF PASS` (31 passed), with 37 cells
-added, none moved or removed, and 66 nets routed again against the goals of
-100 and 400. The abstract equals release 1.1's, and every clock net kept its
-wires. The own checks on the ECO'd block passed 16 of 16, the hand-off checks
-after the hand-off set was rebuilt from the ECO's database. The release run,
-one uninterrupted `make signoff` in a fresh clone, has not been made, so
-release 1.2 is not released.
+Release 1.2 is commit c460ff5. Its release run (runs/signoff_release_1_2.rst)
+built release 1.1's database, made the ECO on it and signed both off:
+`signoff run signoff/mds_eco.toml` ended in `SIGNOFF PASS` (31 passed), with
+37 cells added, none moved, removed or resized, and 67 nets routed again
+against the goals of 100 and 400. The abstract equals release 1.1's, all
+2,145 clock nets kept their wires, and `record` held every figure within 2% of
+release 1.1's. The own checks passed 13 of 13 on release 1.1's database and
+16 of 16 on the ECO'd one, the hand-off read-backs among them. The new paths
+keep +282.8 ps of setup at SS and +20.2 ps of hold at FF. The development run
+of the ECO (runs/eco_slot_full.rst) found and fixed the clock-wire and
+hand-off-rebuild faults that the release run no longer shows.
+
+Release 1.2's hand-off set is `build/eco/handoff/`; doc/integration.rst says
+what changes for the chip.
 
 Open in release 1.2:
 
-- The release run. It rebuilds release 1.1's database first, which takes
-  most of its time.
+- The worst hold, +3.1 ps at FF in func mode on the input port
+  `e0_actx_wr_data[69]`, is met but thin. The port's path did not change; the
+  port budgets count from a reference register, the one nearest the mean clock
+  arrival, and the ECO moved that mean by hundredths of a picosecond, so
+  another register with a 2.49 ps earlier early arrival became the reference
+  and every core-clock input lost 2.5 ps of hold at FF in func mode
+  (runs/signoff_release_1_2.rst, Sign-off). The budgets therefore depend on a
+  choice that a tiny change can flip; the hand-off constraints carry the
+  reference that sign-off used.
 - The repair after routing in `flow/eco.tcl` orders its hold buffers by STA
   pin handles, which are memory addresses, so each run of that stage writes a
   different database with the same slacks, and the route then differs
-  (runs/route_repeat.rst). Four routes of release 1.1 read +23.14 to
-  +23.49 ps of setup at SS, +5.74 to +9.86 ps of hold at FF and 652,044 to
-  652,059 um of wire. An input-port hold repair needs about 30 ps to survive a
-  route, not the 20 ps that the stage uses. Sorting the endpoints by name makes
-  the stage repeat, but the flow is frozen as released, so the fix is not
-  applied, and the ECO meets release 1.1's database within that spread.
-- The first route of the ECO moved a control clock leaf over the read-data
-  register. The ECO now keeps its cells out of the rows under clock wires,
-  which held every clock wire in one route.
+  (runs/route_repeat.rst). The three routes that sign-off has read (the
+  release runs of 1.1 and 1.2 and a clean run of c70a30e) gave +23.1 to
+  +23.5 ps of setup at SS, +5.2 to +9.9 ps of hold at FF and 652,030 to
+  652,048 um of wire; the route-repeat record's own timing of four routes gave
+  +23.14 to +23.49 ps and +5.74 to +9.86 ps. An input-port hold repair needs
+  about 30 ps to survive a route, not the 20 ps that the stage uses. Sorting
+  the endpoints by name makes the stage repeat, but the flow is frozen as
+  released, so the fix is not applied, and each build of release 1.2 meets a
+  release 1.1 database within that spread. Until then each figure is given
+  with the run that made it.
+- The ECO's edit repeats for the same start (runs/eco_slot_full.rst,
+  Repeatability), and its route held every clock wire in the release run and
+  in the development run's last attempt; the second attempt's router crash in
+  the development run was not reduced further.
 - The `SLOT_FULL` bounds are given for `LANES` = 4, the built size.
 - Everything listed open for release 1.1 below stays open.
 
@@ -235,7 +252,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` needs the Debian package
 | `make route`, `make gds` | Clock tree, repair, routing, repair after routing, fill, final netlist and GDS. |
 | `make views`, `make check-views` | The abstract and the timing models of each corner, and their read-back. |
 | `make handoff`, `make check-handoff` | The hand-off set, and its read-back with flat timing at each corner. |
-| `make signoff` | Release 1.1's stages to GDS and its hand-off set, the ECO of release 1.2 and its hand-off set, the sign-off command on both configurations and the own checks on both databases. On 8 threads the release 1.1 part has taken from 4,965 to 12,162 s (1.4 to 3.4 hours) in clean runs: 4,965 s for commit c70a30e on another machine, and 9,852 to 12,162 s on this one (10,540 s for the release run of 1.1). The ECO part adds about an hour and a half (Release 1.2). It needs about 30 GB of memory during the repair after routing and 14 GB in each route. |
+| `make signoff` | Release 1.1's stages to GDS and its hand-off set, the ECO of release 1.2 and its hand-off set, the sign-off command on both configurations and the own checks on both databases. On 8 threads the release 1.1 part has taken from 4,965 to 12,162 s (1.4 to 3.4 hours) in clean runs, depending on the machine: 4,965 s for commit c70a30e, 9,852 to 12,162 s on the machine of releases 1.0 and 1.1 (10,540 s for the release run of 1.1), and 10,881 s in the release run of 1.2 on a slower one. The whole run with the ECO took 7,535 s in an earlier run of c460ff5 on a faster machine (runs/signoff_release_1_2.rst) and 17,300 s (4.8 hours) in the release run of 1.2; the ECO part took about 6,420 s there. It needs up to 30 GB of memory during the repair after routing (21.6 GB in use at most in the release run of 1.2) and 14 GB in each route. |
 | `make eco-copy`, `make eco-synth` | The patched copy of the sources in `build/eco/src` with its design file for sign-off, and its synthesis with the frozen script. |
 | `make eco-route`, `make eco-gds`, `make eco-views` | The ECO on release 1.1's final database, its route, fill, GDS and new-path report, and its hand-off set in `build/eco/handoff`. |
 | `make eco-bench`, `make eco-four-state`, `make eco-unit-checks` | The patched testbench, four-state check and unit checks on the patched copy. |
@@ -255,7 +272,10 @@ is shared. The development run of release 1.1 took 14,719 s beside other jobs,
 3,335 s of it in detailed routing and 4,894 s in the repair after routing,
 whose first route attempt stopped with DRT-1231. The release run of 1.1, on
 an otherwise quiet machine, took 10,540 s: 2,360 s in detailed routing and
-2,254 s in the repair after routing, whose first route attempt ended clean.
+2,254 s in the repair after routing, whose first route attempt ended clean. The release run of 1.2, on a machine
+about half as fast for these stages, took 2,173 s in detailed routing and
+2,347 s in the repair after routing (first attempt clean), and 1,179 s in the
+ECO's route.
 
 ## Documents
 
