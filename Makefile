@@ -45,11 +45,14 @@ cells: $(FLOW)/cells/dont_use.txt
 $(FLOW)/cells/dont_use.txt: flow/cells.tcl
 	$(call run_step,cells,tclsh flow/cells.tcl $(FLOW)/cells)
 
-# Synthesis
+# Sources with the changes in eco/ applied
+include eco/sources.mk
+
+# Synthesis of the patched copy
 synth: $(FLOW)/synth/mds.v
 
-$(FLOW)/synth/mds.v: $(RTL) design.json flow/synth.tcl flow/platform.tcl $(FLOW)/cells/dont_use.txt $(LIBS)
-	$(call run_step,synth,yosys -c flow/synth.tcl)
+$(FLOW)/synth/mds.v: $(ECO_SRC)/design.json $(FLOW)/cells/dont_use.txt $(LIBS)
+	$(call run_step,synth,(cd $(ECO_SRC) && FLOW_DIR=$(abspath $(FLOW)) yosys -c flow/synth.tcl))
 
 # Floorplan, scan flops and power grid
 floorplan: $(FLOW)/floorplan.odb
@@ -102,13 +105,20 @@ flow-picture: $(FLOW)/placed.odb
 clean-flow:
 	rm -rf $(FLOW)
 
-# Testbench, protocol models, scan shift, and the stages after placement
-include tb/bench.mk
+# Protocol models, scan shift, and the stages after placement
 include model/murphi/model.mk
 include tests/scan/scan.mk
 -include flow/route.mk
 -include flow/handoff.mk
-include eco/eco.mk
+
+# Scan-enable slack on the flow's constraints, which no sign-off mode times
+.PHONY: report-scan-enable
+report-scan-enable: $(FLOW)/final.odb $(HANDOFF)/mds_SS.spef $(HANDOFF)/mds_FF.spef
+	@for corner in SS FF; do \
+	  SCAN_CORNER=$$corner SCAN_SPEF=$(HANDOFF)/mds_$$corner.spef $(OPENROAD) scripts/report_scan_enable.tcl > $(LOGS)/scan_enable_$$corner.log 2>&1 \
+	    || { tail -20 $(LOGS)/scan_enable_$$corner.log; exit 1; }; \
+	  grep '^scan enable:' $(LOGS)/scan_enable_$$corner.log; \
+	done
 
 # Approved cells and SLVT share on a placed database
 CHECK_CELLS_DATABASE ?= $(FLOW)/placed.odb
@@ -145,11 +155,11 @@ count-cells-fault: $(COUNT_FAULT_DATABASE) $(FLOW)/cells/dont_use.txt $(LIBS)
 	fi
 
 # Sign-off's function checks at every landing
-ci-function:
+ci-function: $(ECO)/design.json
 	signoff run signoff/mds.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
 
 # Everything that CI runs, with a count of passed and failed steps at the end
-CI_STEPS := ci-function four-state unit-checks ci-flow ci-cells eco-bench eco-four-state eco-unit-checks
+CI_STEPS := ci-function eco-four-state eco-unit-checks ci-flow ci-cells
 ci-cells:
 	$(MAKE) check-cells FLOW=$(CI_FLOW) CHECK_CELLS_DATABASE=$(CI_FLOW)/stitched.odb
 
@@ -163,47 +173,23 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Full sign-off from the sources: release 1.1's stages to GDS and its hand-off
-# set, the ECO of release 1.2 on that database and its hand-off set, the
-# sign-off command on both configurations in both modes at SS, TT and FF, and
-# the own scripts on both final databases. It takes hours.
+# Full sign-off from the sources: the stages to GDS, the hand-off set, the
+# sign-off command in both modes at SS, TT and FF, and the own scripts on the
+# final database. It takes hours.
 # The hand-off views are written three corners at a time, and the own checks run
-# beside the sign-off command, each with its log under build/own_checks and
-# build/own_checks_eco. The checks in OWN_CHECKS_AFTER read the command's timing
-# report, so they start when it has ended. The ECO's configuration runs without
-# --record, so that its record check holds its figures to release 1.1's.
+# beside the sign-off command, each with its log under build/own_checks. The
+# checks in OWN_CHECKS_AFTER read the command's timing report, so they start
+# when it has ended.
 SIGNOFF_OUT := build/signoff/mds
 OWN_OUT := build/own_checks
-OWN_CHECKS := four-state unit-checks scan-shift check-flow check-cells count-cells check-clocks check-views \
+OWN_CHECKS := eco-four-state eco-unit-checks scan-shift check-flow check-cells count-cells check-clocks check-views \
 	check-handoff check-handoff-fault check-handoff-sdc check-handoff-sdc-fault check-handoff-models
 OWN_CHECKS_AFTER := check-handoff-sdc check-handoff-sdc-fault check-handoff-models
 OWN_CHECK_FILES := SCAN_DATABASE=$(FLOW)/final.odb CHECK_CELLS_DATABASE=$(FLOW)/final.odb COUNT_DATABASE=$(FLOW)/final.odb \
 	SIGNOFF_OUT=$(SIGNOFF_OUT)
 
-# The ECO's own checks: the copy's RTL, then the ECO'd database through the
-# frozen rules with FLOW set to the ECO's folder
-ECO_OWN_CHECKS := eco-four-state eco-unit-checks eco-check-lef eco-check-lef-fault eco-check-clock-wires \
-	eco-check-clock-wires-fault scan-shift check-cells count-cells check-clocks check-views \
-	check-handoff check-handoff-fault check-handoff-sdc check-handoff-sdc-fault check-handoff-models
-ECO_OWN_CHECK_FILES := SCAN_DATABASE=$(ECO_FLOW)/final.odb SCAN_REFERENCE=$(FLOW)/stitched.odb SCAN_OUT=$(ECO)/scan_shift \
-	CHECK_CELLS_DATABASE=$(ECO_FLOW)/final.odb COUNT_DATABASE=$(ECO_FLOW)/final.odb COUNT_FAULT_DIR=$(ECO)/count_cells_fault \
-	SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
-ECO_ROOT_CHECKS := eco-four-state eco-unit-checks eco-check-lef eco-check-lef-fault eco-check-clock-wires eco-check-clock-wires-fault
-
-.PHONY: signoff signoff-release-1.1 signoff-eco
-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-release-1.1 || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	cat $(OWN_OUT)/summary.txt $(ECO_OWN_OUT)/summary.txt 2>/dev/null; \
-	cat build/signoff/timing_summary.txt build/signoff/timing_summary_eco.txt 2>/dev/null; \
-	grep -h '^SIGNOFF' $(OWN_OUT)/signoff.txt $(ECO_OWN_OUT)/signoff.txt 2>/dev/null; \
-	if [ $$status -eq 0 ]; then echo "signoff: release 1.1 and the ECO of release 1.2 passed"; \
-	else echo "signoff: FAILED, see the lines above"; fi; \
-	exit $$status
-
-# Release 1.1: the frozen flow, its hand-off set, the command and the own checks
-signoff-release-1.1: $(FLOW)/final.gds
+.PHONY: signoff
+signoff: $(FLOW)/final.gds
 	$(MAKE) --no-print-directory -j 3 VIEW_THREADS=4 HANDOFF_THREADS=4 views handoff
 	@rm -rf $(OWN_OUT); mkdir -p $(OWN_OUT); \
 	run_checks() { \
@@ -228,38 +214,6 @@ signoff-release-1.1: $(FLOW)/final.gds
 	echo "own checks: $$passed passed, $$failed failed" | tee -a $(OWN_OUT)/summary.txt; \
 	python3 scripts/timing_summary.py $(SIGNOFF_OUT) > build/signoff/timing_summary.txt || status=1; \
 	cat build/signoff/timing_summary.txt; \
-	exit $$status
-
-# Release 1.2: the ECO on release 1.1's database, its hand-off set, the command
-# on the ECO's configuration and the own checks on the ECO'd block
-signoff-eco: $(FLOW)/final.gds
-	$(MAKE) --no-print-directory eco-copy eco-synth eco-gds
-	$(MAKE) --no-print-directory eco-views
-	@rm -rf $(ECO_OWN_OUT); mkdir -p $(ECO_OWN_OUT); \
-	run_checks() { \
-	  for check in "$$@"; do \
-	    start=$$(date +%s); \
-	    case " $(ECO_ROOT_CHECKS) " in \
-	      *" $$check "*) command="$(MAKE) --no-print-directory $$check" ;; \
-	      *) command="$(ECO_MAKE) $$check $(ECO_OWN_CHECK_FILES)" ;; \
-	    esac; \
-	    if $$command > $(ECO_OWN_OUT)/$$check.log 2>&1; then result=passed; else result=FAILED; fi; \
-	    echo "signoff eco: $$check $$result in $$(( $$(date +%s) - start )) s"; \
-	  done; \
-	}; \
-	( run_checks $(filter-out $(OWN_CHECKS_AFTER),$(ECO_OWN_CHECKS)) > $(ECO_OWN_OUT)/beside.txt ) & own=$$!; \
-	status=0; \
-	signoff run signoff/mds_eco.toml -j 8 --out $(ECO_SIGNOFF_OUT) | tee $(ECO_OWN_OUT)/signoff.log || status=1; \
-	grep '^SIGNOFF' $(ECO_OWN_OUT)/signoff.log > $(ECO_OWN_OUT)/signoff.txt; \
-	grep -q '^SIGNOFF PASS' $(ECO_OWN_OUT)/signoff.txt || status=1; \
-	run_checks $(OWN_CHECKS_AFTER) > $(ECO_OWN_OUT)/after.txt; \
-	wait $$own; \
-	cat $(ECO_OWN_OUT)/beside.txt $(ECO_OWN_OUT)/after.txt > $(ECO_OWN_OUT)/summary.txt; \
-	cat $(ECO_OWN_OUT)/summary.txt; \
-	passed=$$(grep -c ' passed in ' $(ECO_OWN_OUT)/summary.txt); \
-	failed=$$(( $(words $(ECO_OWN_CHECKS)) - passed )); \
-	test $$failed -eq 0 || status=1; \
-	echo "own checks eco: $$passed passed, $$failed failed" | tee -a $(ECO_OWN_OUT)/summary.txt; \
-	python3 scripts/timing_summary.py $(ECO_SIGNOFF_OUT) > build/signoff/timing_summary_eco.txt || status=1; \
-	cat build/signoff/timing_summary_eco.txt; \
+	cat $(OWN_OUT)/signoff.txt; \
+	if [ $$status -eq 0 ]; then echo "signoff: passed"; else echo "signoff: FAILED, see the lines above"; fi; \
 	exit $$status

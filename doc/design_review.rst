@@ -30,8 +30,13 @@ First review
        cycles, and (4,0) takes 3,584 cycles.
      - serious
      - Column-0 sets (W >= 2) and last-row sets are never published.
-     - slot model; bench ``test=worst`` held to 3,200 cycles
-     - passed
+     - slot model; bench ``test=worst`` held to 3,200 cycles, every width
+       into every width
+     - open: inside a tile and at most boundaries the longest superblock
+       takes 2,987 cycles, but a one-column tile publishes its column-0 set,
+       and after a tile 7 or 8 wide its first superblock waits for its slot
+       and takes up to 3,614 cycles (plan, Legal width). Listed in
+       ``signoff/pending``.
    * - 2
      - With W = 12 the one-slot ring deadlocks: unit 0 cannot publish (0,11)
        and row 4 never starts.
@@ -69,9 +74,11 @@ First review
        edge, drops a valid, leaves an engine mid-superblock and can leave a
        readback unanswered.
      - serious
-     - Readies and starts fall one cycle before a reset; core-only reset with
-       the engines idle (``STATE.ENGINES_IDLE``); a stray ``eN_done`` is
-       flagged and ignored; readback in reset answers SLVERR.
+     - Readies and starts fall one cycle before a reset. The core-only reset
+       is used only while ``STATE.SCHED_BUSY`` reads 0, with no ``TILE``
+       write from the control edge before that read until the ``CTRL`` write.
+       A stray ``eN_done`` is flagged and ignored, and a readback in reset
+       answers SLVERR.
      - bench ``test=core_reset``, ``test=rst``, ``test=errors``,
        ``test=regs``
      - passed

@@ -553,6 +553,12 @@ not. Every chain starts and ends on a core register, so all ``scan_in`` and
 ``scan_out[4]`` were timed on control registers.
 
 ``scan_en`` is a static mode pin. Change it only between shift and capture,
-and hold it at 0 in functional operation. Its paths are timed on the shift
-clock alone, with an input budget of 2.5 ns of the 10 ns shift period, and the
-models give it no arcs.
+and hold it at 0 in functional operation. It is not timed at sign-off: both
+sign-off modes hold it by case analysis, and the models and the hand-off
+constraints give it no arcs and no budget. Only the flow's SDC times its paths
+to the SE pins of the scan flops and clock gates and to the divider's gate,
+with an input budget of 2.5 ns of the 10 ns shift period on the shift clock.
+On the final database of the release run of 1.3 that budget left
+SCAN_SETUP_SS of setup at SS and SCAN_HOLD_FF of hold at FF
+(``make report-scan-enable``, runs/signoff_release_1_3.rst). Give
+``scan_en`` at most 2.5 ns from the shift clock's edge at the block's pin.

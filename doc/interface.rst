@@ -59,16 +59,19 @@ takes its reset. The divider starts when the reset ends.
 Every ready and ``valid`` output of the block falls, and every ``eN_start`` is
 held low, from one cycle before the reset takes effect in the logic behind the
 port until that logic has left reset. Counting the first ``clk`` edge that
-samples ``rst_n`` low as edge 1, the ports are quiet from edge 6 at the latest,
-and ``ctrl_phase`` is high from edge 8 at the latest. No handshake therefore completes on an
-edge that resets its register. A transfer that you present in the first cycle
+samples ``rst_n`` low as edge 1, these outputs are low after edge 5 at the
+latest, so no transfer completes at edge 6 or later, and ``ctrl_phase`` is
+high after edge 8 at the latest. No handshake therefore completes on an edge
+that resets its register. A transfer that you present in the first cycle
 after ``rst_n`` rises waits, with its valid held, until the port's ready rises,
 and is then taken normally. RAM contents are not cleared. The working sets are
 rebuilt from the snapshot at every tile start, so no read returns old context
 unless you read back a unit before its first tile, which returns an undefined
 word. The first row after a reset goes to unit 0. An above-context write
-accepted in the last cycles before a reset takes effect may or may not reach
-the RAM, so treat those words as unknown.
+accepted 17 or more cycles before the edge at which a reset clears the
+datapath (edge 5 for ``rst_n``, counted as above, and E+3 for a core-only
+reset written at control edge E) reaches the RAM. A later one may or may not,
+and its word then holds its old value or one of the values written to it.
 
 Core-only reset (``CTRL.CORE_RESET``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -78,10 +81,13 @@ context units, slots, row scheduler, above-context store and frame-context
 load. Writing 0 releases it. The registers, the clock divider and the
 synchronizer are not reset, so the control clock keeps dividing and the AXI
 port keeps working. The tile queue, the status bits and the counters are held
-in the core domain and are cleared.
+in the core domain and are cleared. The first row after a core-only reset
+also goes to unit 0.
 
-Use the core-only reset only with every engine idle, which ``STATE.ENGINES_IDLE``
-shows (no superblock started and not yet answered by ``eN_done``). As with
+Use the core-only reset only while ``STATE.SCHED_BUSY`` reads 0, and complete
+no ``TILE`` write from the control edge before that read's handshake until the
+``CTRL`` write. While a tile is active the scheduler starts superblocks on its
+own, so ``ENGINES_IDLE`` alone cannot show that none will start. As with
 ``rst_n``, every core port's ready and valid falls, and every ``eN_start`` is
 held low, one cycle before the reset takes effect, and stays low until the
 logic has left reset. ``fctx_ready`` and the above-context readies behave the
@@ -163,13 +169,15 @@ next superblock. The next ``eN_start`` comes when the row scheduler starts the
 unit again.
 
 ``eN_done`` may come at any time after ``eN_start``, also before the cost
-stream has ended. A ``eN_done`` sampled at the edge that ends the ``eN_start``
-cycle, or earlier, does not answer that start. ``eN_sym_ready`` is low in the
-``eN_start`` cycle and falls in the cycle after ``eN_done`` is sampled. A superblock may have no symbols. An ``eN_done`` with no
-outstanding ``eN_start`` (none since the previous ``eN_done``, or none since
-reset) sets ``STATUS.DONE_ERR[N]`` and is otherwise ignored. The engine must not
-present a symbol for a superblock before its ``eN_start`` or after its
-``eN_done``.
+stream has ended. An ``eN_done`` sampled at the edge that ends the
+``eN_start`` cycle, or earlier, does not answer that start. Such an
+``eN_done`` sets ``STATUS.DONE_ERR[N]`` unless it answers the unit's previous
+start. ``eN_sym_ready`` is low in the ``eN_start`` cycle and falls in the
+cycle after ``eN_done`` is sampled. A superblock may have no symbols. An
+``eN_done`` with no outstanding ``eN_start`` (none since the previous
+``eN_done``, or none since reset) sets ``STATUS.DONE_ERR[N]`` and is otherwise
+ignored. The engine must not present a symbol for a superblock before its
+``eN_start`` or after its ``eN_done``.
 
 Symbol format
 ~~~~~~~~~~~~~
@@ -279,7 +287,10 @@ decoding process), in inverse form. With ``count`` the pad's counter:
   else ``v -= v >> rate``.
 - Pad: ``count += (count < 32)``.
 
-Symbols of one superblock are applied in the order of their transfer.
+Symbols of one superblock are applied in the order of their transfer. Where
+``entry`` and ``size`` do not match the layout, a value update changes bits
+14:0 and keeps bit 15. A pad update changes bits 5:0 and keeps bits 15:6, and
+the rate comes from bits 5:0 of the entry in the pad's place.
 
 Publishing
 ~~~~~~~~~~
@@ -317,9 +328,9 @@ make a unit wait for its slot, so that a superblock of 512 updates takes over
 
 The scheduler holds the active tile, whose rows have not all started, and
 one queued tile. A ``TILE`` write with no active tile makes that tile active
-at once, so ``STATE.TILE_QUEUED`` stays
-0. The queued tile becomes active when the active tile's last row starts its
-first superblock. A
+at once, so ``STATE.TILE_QUEUED`` stays 0. The queued tile moves up and
+becomes active when the active tile's last row starts its first superblock,
+on the edge before the one that raises that superblock's ``eN_start``. A
 ``TILE`` write while a tile is queued sets ``STATUS.TILE_OVERRUN`` and is
 ignored, also on the edge at which the queued tile moves up. An illegal
 ``TILE`` write while a tile is queued sets only ``STATUS.TILE_ERR``. Write
@@ -348,7 +359,9 @@ superblock of a tile, and these rules keep loads and tile starts apart:
 - From the core edge at which a ``TILE`` write acts (E+2 for a write that
   completes at control edge E) until that tile's first superblock has copied
   the snapshot, a load that has not yet started is held: ``fctx_ready`` is
-  low. A load whose first word is taken at E+2 or earlier is in progress, and
+  low. The copy ends before the engine takes that superblock's last cost word.
+  Only an accepted ``TILE`` write holds a load. A refused or ignored one holds
+  none. A load whose first word is taken at E+2 or earlier is in progress, and
   the tile waits for it and copies the new context.
 - ``fctx_ready`` is also low during any snapshot copy and while the core is in
   reset.
@@ -379,7 +392,12 @@ control clock. Its outputs change only at control edges. Writes take all 32
 bits (``axi_wstrb`` is ignored). A write answers OKAY. A read answers OKAY,
 except as stated for the readback window. Reads of unmapped addresses,
 reserved bits and write-only registers return 0, and writes to unmapped
-addresses are ignored. Every register resets to 0 but ``ID``.
+addresses are ignored. A read whose handshake (``axi_arvalid`` and
+``axi_arready``) completes at control edge E returns every register but
+``CTX_DATA`` as it stands in the ``clk`` cycle that ends at E, that is, as
+``clk`` edge E-1 left it. Every register but ``ID``, ``STATE`` and
+``CTX_DATA`` resets to 0. After either reset ``STATE`` reads
+``ENGINES_IDLE`` = 1 and 0 in every other field.
 
 .. list-table::
    :header-rows: 1
@@ -406,11 +424,13 @@ addresses are ignored. Every register resets to 0 but ``ID``.
    * - 0x00C
      - ``STATE``
      - RO
-     - 0 ``ENGINES_IDLE``, 1 ``CORE_IN_RESET``, 2 ``TILE_QUEUED``,
+     - 0 ``ENGINES_IDLE`` (no superblock started and not yet answered by
+       ``eN_done``), 1 ``CORE_IN_RESET``, 2 ``TILE_QUEUED``,
        3 ``SCHED_BUSY`` (a tile active or queued, or a started row not yet
-       finished), 4 ``FCTX_LOADING``, 8:5 ``UNIT_BUSY`` per unit,
-       12:9 ``SLOT_FULL`` per slot. Bits 12:9 are reserved and read 0 in
-       releases 1.0 and 1.1.
+       finished), 4 ``FCTX_LOADING``, 8:5 ``UNIT_BUSY`` per unit (1 from the
+       edge that raises the unit's ``eN_start`` to the end of its publish, or
+       of its last update where it publishes nothing), 12:9 ``SLOT_FULL`` per
+       slot. Bits 12:9 are reserved and read 0 in releases 1.0 and 1.1.
    * - 0x010
      - ``TILE``
      - RW
@@ -431,10 +451,9 @@ addresses are ignored. Every register resets to 0 but ``ID``.
    * - 0x030 to 0x03C
      - ``SB_CYCLES0`` to ``3``
      - RO
-     - 15:0 the most ``clk`` cycles that unit ``k`` took for one superblock
-       since the last clear, from the edge that raises its ``eN_start`` to
-       the end of its publish (or of its last update where it publishes
-       nothing). A superblock that ends on the clear's edge is kept.
+     - 15:0 the most ``clk`` cycles for which unit ``k``'s ``UNIT_BUSY`` was
+       1 in one superblock since the last clear. A superblock that ends on the
+       clear's edge is kept.
    * - 0x040
      - ``CTX_ADDR``
      - RW
@@ -463,8 +482,8 @@ Bounds count ``clk`` edges. ``eN_start`` is counted at the edge that raises
 it, ``eN_done`` at the edge that samples it high, and a cost word at the edge
 of its transfer. A bound of n after an event at edge X means edge X+n or
 later, and n before it means edge X-n or earlier. Where a cell gives several
-bounds, each of them holds. The figures are those of the build with
-``LANES`` = 4.
+bounds, each of them holds. The block is specified and delivered with
+``LANES`` = 4 alone, and the bounds are those of that build.
 
 Superblock (r+1, c) reads the set (r, min(c+1, W-1)), so set (r, c) is first
 read by (r+1, max(c-1, 0)) and last read by (r+1, c-1), or by (r+1, W-1) when
@@ -515,12 +534,10 @@ The bit reads a fixed value in these states:
 - 0 after either reset until the first rise, which the table bounds from the
   first superblock that publishes.
 
-A read of ``STATE`` returns every field as it stands in the ``clk`` cycle
-that ends at the control edge E at which the read handshake (``axi_arvalid``
-and ``axi_arready``) completes, that is, as ``clk`` edge E-1 left it. Bit
-9+k therefore reads 1 when the rise has come at edge E-1 or earlier and the
-fall has not. When E-1 lies at or after the earliest edge of a window and
-before its latest edge, either value is correct.
+A ``STATE`` read at control edge E (Registers) returns 1 in bit 9+k when the
+rise has come at edge E-1 or earlier and the fall has not. When E-1 lies at
+or after the earliest edge of a window and before its latest edge, either
+value is correct.
 
 Context readback
 ~~~~~~~~~~~~~~~~
@@ -562,7 +579,7 @@ Requests that meet
      - The read returns the old value.
    * - ``CTRL.CORE_RESET`` written at edge E while a readback waits
      - OKAY with the data if the unit's answer was taken at E or earlier,
-       else SLVERR at E+2.
+       else ``axi_rvalid`` rises with SLVERR at control edge E+2.
    * - ``CTX_ADDR`` written while a readback waits
      - The waiting readback keeps the unit and word it started with.
    * - Register command written while the core is in reset
@@ -576,3 +593,10 @@ With engines that answer at once, a unit finishes a superblock of 512 updates
 within 3,200 cycles, and with tiles 8 columns wide the block finishes a
 superblock every 800 cycles or less on average. Below 8 columns the two-column
 lag leaves units idle. The plan gives the figures for each width.
+
+The first row of a one-column tile is an exception. It publishes its
+column-0 set into the slot of its unit, which can still hold the set that
+the previous tile's next row reads at its last two columns. After a tile 7
+or 8 columns wide, directly or across one tile of a single row, the first
+superblock of a one-column tile therefore waits for its slot and takes up to 3,614
+cycles with ``LANES`` = 4. The block misses the 3,200-cycle bound there.

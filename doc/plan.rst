@@ -378,8 +378,9 @@ leaving it, which keeps the address compare out of the loop. Of two, the word th
 the other word is decoded from the counter a cycle ahead. All eight entries of
 a word adapt in parallel in one cycle. The loop from ``pending`` through the
 adaptation back into ``pending`` is the one single-cycle loop of the unit.
-Its rate comes from a register that is loaded, beside the word, with the rate
-of the incremented counter.
+Its rate is decoded from the counter bits of the word that enters the stage,
+the held word or the capture, so an update sees every entry as the update
+before it wrote it back.
 
 Slot protocol and scheduling
 ----------------------------
@@ -428,7 +429,9 @@ block's interval between superblocks is therefore
      - 1,408 cycles at W = 4
 
 With engines that answer at once, T is 2,816 cycles or less, and W = 8 meets
-the block's target of 800 cycles. At W = 7 the interval is 2T / 7, 805 cycles
+the block's target of 800 cycles. The bench measures 691 cycles over the
+middle of ``test=workload``, whose tiles are 8 wide with 512 two-word updates
+in every superblock. At W = 7 the interval is 2T / 7, 805 cycles
 for 512 two-word updates in every superblock, so narrower tiles meet the
 target only with lighter superblocks. An 8K frame of 120 columns is coded as
 fifteen tiles of 8 columns.
@@ -475,8 +478,33 @@ the longest superblock took these cycles (bench run ``test=worst``, build
      - 6,422
 
 At W = 8 the rows settle exactly two columns apart, which is the lag that the
-start rule keeps anyway, so no unit ever waits for its slot. The legal width
-is therefore 1 to 8, and the scheduler refuses a wider tile.
+start rule keeps anyway, so no unit waits for its slot inside the tile. The
+legal width is therefore 1 to 8, and the scheduler refuses a wider tile.
+
+A tile boundary into a one-column tile is the exception. The new tile's first
+row runs on the unit after the previous tile's last row, whose slot may still
+hold the set that the row below it reads at its last two columns, and at
+W = 1 the first row publishes its column-0 set. Its publish then waits until
+that row has copied the set at its last column. ``test=worst`` runs every
+width into every width with 512 two-word updates in every superblock:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Boundary
+     - Longest superblock
+   * - Into a one-column tile, after a tile 7 or 8 wide
+     - 3,612 and 3,614
+   * - Into a one-column tile, after a tile 1 to 6 wide
+     - 2,983 to 2,987
+   * - Into a tile 2 to 8 wide
+     - 2,831 at most
+
+A later start of that superblock would only move the wait ahead of its
+``eN_start``, because the row below the new tile's first row cannot start
+before the previous tile's row on its unit has finished. The block misses
+the 3,200-cycle bound at these boundaries.
 
 Slot flag timing
 ~~~~~~~~~~~~~~~~
@@ -993,12 +1021,14 @@ Release 1.2 ECO
 ---------------
 
 Release 1.2 adds ``STATE.SLOT_FULL`` and sets the ``ID`` version to 2
-(doc/interface.rst, Registers). The RTL stays frozen as released in 1.1, and
-the change is made as an ECO on release 1.1's final database. The RTL and
-testbench changes are patches in ``eco/``, which ``make eco-copy`` applies to a
-copy of the sources in ``build/eco/src``. ``make eco-synth`` synthesizes the
-copy with the frozen synthesis script, and that netlist is the reference of
-the equivalence check.
+(doc/interface.rst, Registers). It made the change as an ECO on release 1.1's
+final database, which this section describes. Release 1.3 lays the block out
+anew from the patched sources (RTL freeze below), so the ECO's scripts
+(``eco/eco.mk``, ``eco/slot_full.tcl``, ``eco/slot_full_route.tcl`` and
+``eco/report_new_paths.tcl``) and its configuration ``signoff/mds_eco.toml``
+are not part of the build. They run at commit c460ff5. There, ``make
+eco-synth`` synthesizes the patched copy with the frozen synthesis script, and
+that netlist is the reference of the equivalence check.
 
 In the netlist the change feeds five bits of the read-data register
 (``axi_rdata`` 12:8). Each bit takes the new term through one gate in front
@@ -1057,6 +1087,43 @@ clock tree, the power grid or the missing repair after routing, which the flow
 now covers. A later RTL change needs a reason from a report, a review or a
 failing test, and a new sign-off run.
 
+Changes after the freeze are patches in ``eco/``, and ``rtl/`` and ``tb/``
+stay as released in 1.1. ``make eco-copy`` applies the patches in order to a
+copy of the sources in ``build/eco/src`` and writes ``build/eco/design.json``,
+whose RTL, bench and model paths point into the copy. The flow synthesizes
+and lays out the copy, and ``signoff/mds.toml`` judges it through that design
+file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 10 52
+
+   * - Patch
+     - Release
+     - Change
+   * - ``slot_full_rtl.patch``, ``slot_full_tb.patch``
+     - 1.2
+     - ``STATE.SLOT_FULL`` and ``ID`` version 2, ``test=slot_state`` and the
+       window checks on every ``STATE`` read
+   * - ``adapt_rate_rtl.patch``
+     - 1.3
+     - The adapt stage decodes the rate from the word that it adapts, the
+       held word or the capture, in place of flags kept from before the
+       held word's last update (Update pipeline)
+   * - ``adapt_rate_tb.patch``
+     - 1.3
+     - Two symbols that share a word, the second using as its pad an entry
+       that the first adapted as a value, with 0 to 5 idle cycles between
+       them and in both orders
+   * - ``tile_boundary_tb.patch``
+     - 1.3
+     - ``test=worst`` across tile boundaries, every width followed by every
+       width
+   * - ``block_interval_tb.patch``
+     - 1.3
+     - ``test=workload`` with 512 two-word updates in every superblock of
+       tiles 8 columns wide
+
 Verification
 ------------
 
@@ -1071,13 +1138,14 @@ adaptation and published set. Its runs are named by their plusargs.
    * - Run
      - What it checks
    * - ``test=workload``
-     - Sustained tiles 7 and 8 wide, stacked, with new frame contexts
-       between frames; every cost word; ``FIGURE sb_interval``; the activity
-       for power.
+     - Sustained tiles 8 wide with 512 two-word updates in every superblock,
+       stacked, with new frame contexts between frames; every cost word;
+       ``FIGURE sb_interval``; the activity for power.
    * - ``test=worst``
-     - 512 two-word updates in every superblock of an 8 x 5 tile, rows that
-       average and publish, and a unit handed from row 0 to row 4;
-       ``FIGURE sb_cycles``.
+     - 512 two-word updates in every superblock: an 8 x 5 tile from idle,
+       with rows that average and publish and a unit handed from row 0 to
+       row 4, then tiles 3 high in which every width follows every width;
+       ``SB_CYCLES`` at each boundary and ``FIGURE sb_cycles``.
    * - ``test=edges``
      - Widths 1 and 2, heights 1, 2 and 5, stacked tiles, illegal widths and
        heights, a ``TILE`` write with one queued, new contexts between tiles.
@@ -1099,7 +1167,9 @@ adaptation and published set. Its runs are named by their plusargs.
        in progress.
    * - ``test=pipeline``
      - The update-pipeline model's counterexample: updates A, A, B, A with
-       gaps, about ten arrays packed into three words.
+       gaps, about ten arrays packed into three words. Two symbols that share
+       a word, the second taking as its pad an entry that the first adapted
+       as a value, with 0 to 5 idle cycles between them and in both orders.
    * - ``test=slot_state`` (release 1.2)
      - ``STATE.SLOT_FULL`` with each slot empty, being written, full and just
        released, with a writer waiting on a full slot, at the edges of each

@@ -23,8 +23,9 @@ The flow's SDC was the functional SDC with the scan enable freed. scan_en kept
 its functional input delay of 440 ps on the core clock, so its 12,054 loads (every
 scan flop and clock gate) had to be reached within one core period. The timing-driven
 repair inside global placement then built a chain of 37 buffers across the die.
-In operation scan_en changes only between shift and capture, and sign-off times it
-in the shift mode on the 10 ns scan clock.
+In operation scan_en changes only between shift and capture. Sign-off does not
+time it: both sign-off modes hold it by case analysis (0 in ``func``, 1 in
+``shift``), so only the flow's SDC times its paths.
 
 Fix
 ---
@@ -59,3 +60,16 @@ unchanged.
 The RTL changed between the two runs (the units' pending-write registers were
 renamed), so the figures compare the constraint only roughly. Both runs are at SS
 with ideal clocks, before the clock tree.
+
+Sign-off
+--------
+
+No sign-off mode times ``scan_en``, and the hand-off models give it no arcs,
+so neither sign-off nor the chip's timing covers the path from the pin to the
+SE pins of the scan flops and clock gates and to the divider's gate. Only the
+flow's SDC times it, with 2.5 ns of input budget on the 10 ns shift clock, and
+no flow stage fails on that slack. ``scripts/report_scan_enable.tcl`` reads
+that slack on the final database with sign-off's extraction. In the release
+run of 1.3 (runs/signoff_release_1_3.rst) it was SCAN_SETUP_SS of setup at SS
+and SCAN_HOLD_FF of hold at FF over SCAN_ENDPOINTS endpoints.
+

@@ -1,5 +1,7 @@
 include = ["signoff/mds.limits.toml", "signoff/mds.power.toml"]
-design = "design.json"
+
+# The patched copy's RTL and testbench, written by make eco-copy
+design = "build/eco/design.json"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -53,18 +55,21 @@ reason = "registers are whole 32-bit words at word addresses, writes ignore the 
 # own checks, each planted with a fault that it must catch
 [[fault]]
 patch = "tests/faults/four_state_unreset_rdata_valid.patch"
-command = "make four-state"
+command = "cd build/eco/src && tb/four_state.sh rtl ../fault_four_state"
 says = "FOUR-STATE FAIL"
+needs = ["build/eco/src/design.json"]
 
 [[fault]]
 patch = "tests/faults/unit_copy_own_mode.patch"
-command = "make unit-checks"
+command = "cd build/eco/src && tb/unit_checks.sh rtl ../fault_unit_checks"
 says = "copy pulses in a superblock"
+needs = ["build/eco/src/design.json"]
 
 [[fault]]
 patch = "tests/faults/sched_start_busy_unit.patch"
-command = "make unit-checks"
+command = "cd build/eco/src && tb/unit_checks.sh rtl ../fault_unit_checks"
 says = "start in phase"
+needs = ["build/eco/src/design.json"]
 
 [[fault]]
 name = "banned_cell"
@@ -79,3 +84,53 @@ build = "FAULT_SOURCE=build/flow/placed.odb FAULT_TARGET=build/flow/placed.odb o
 command = "SCAN_LIB_DIR=build/flow/lib tests/scan/scan_shift.sh build/flow/placed.odb build/flow/stitched.odb build/scan_fault"
 says = "SCAN-SHIFT FAIL"
 needs = ["build/flow/placed.odb", "build/flow/stitched.odb", "build/flow/lib/*.lib"]
+
+# each bench check of STATE.SLOT_FULL and ID fails on a planted fault of the patched copy
+[[fault]]
+patch = "tests/faults/slot_full_version.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/slot_full_bit_order.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/slot_full_stuck.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/slot_full_core_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/slot_full_rst_n.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/slot_full_early_publish.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/slot_full_early_rise.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/slot_full_late_rise.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/slot_full_early_fall.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/slot_full_late_fall.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/slot_full_lanes.patch"
+fails = "bench"
+
+# the adaptation-order cases fail on the held-word flags of releases 1.0 to 1.2
+[[fault]]
+patch = "tests/faults/adapt_rate_stale_flags.patch"
+fails = "bench"

@@ -29,10 +29,13 @@ three releases build it unchanged, and release 1.2 patches a copy of it.
 | 1.1 | 0fb1192 | signed off, `SIGNOFF PASS`, own checks 13 of 13 (runs/signoff_release_1_1.rst) | `git checkout 0fb1192`, link `build/` to an empty folder, `make signoff` |
 | 1.2 | c460ff5 | signed off, `SIGNOFF PASS` on `mds` and `mds_eco`, own checks 13 of 13 and 16 of 16 (runs/signoff_release_1_2.rst) | `git checkout c460ff5`, link `build/` to an empty folder, `make signoff`: it builds release 1.1's database, the ECO and both hand-off sets; release 1.2's set is `build/eco/handoff/` |
 
-On main, `rtl/`, `tb/`, `constraints/` and `flow/` are still those of
-0fb1192, so `make` rebuilds release 1.1's final database. Release 1.2's
-changes are patches and scripts in `eco/`, its sign-off configuration
-`signoff/mds_eco.toml`, and the make targets in `eco/eco.mk`.
+On main, `rtl/` and `tb/` are still those of 0fb1192. Every change since is
+a patch in `eco/`, which `make eco-copy` applies in order to a copy of the
+sources in `build/eco/src`, and the flow synthesizes and lays out that copy
+(doc/plan.rst, RTL freeze). Release 1.2's ECO scripts (`eco/eco.mk`,
+`eco/slot_full.tcl`, `eco/slot_full_route.tcl`, `eco/report_new_paths.tcl`)
+and its configuration `signoff/mds_eco.toml` are not part of this build. They
+run at commit c460ff5.
 
 ## Targets and results
 
@@ -243,21 +246,17 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` needs the Debian package
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The test command: what CI runs (`make ci`). |
-| `make bench` | Every testbench run in Verilator. |
-| `make four-state` | Icarus run: no control output unknown after reset. |
-| `make unit-checks` | The testbench again, with checks on each row context unit from inside. |
+| `make eco-copy` | The patched copy of the sources in `build/eco/src`, and its design file for sign-off. |
+| `make eco-bench` | Every testbench run of the patched copy, through the sign-off command's bench check. |
+| `make eco-four-state` | Icarus run of the patched copy: no control output unknown after reset. |
+| `make eco-unit-checks` | The patched testbench again, with checks on each row context unit from inside. |
 | `make model` | The two Murphi models of the slot ring and the update pipeline. |
 | `make place` | Cell list, synthesis, floorplan, scan, power grid, placement. |
 | `make ci-flow` | The flow through global placement with its checks and `signoff run --early`. |
 | `make route`, `make gds` | Clock tree, repair, routing, repair after routing, fill, final netlist and GDS. |
 | `make views`, `make check-views` | The abstract and the timing models of each corner, and their read-back. |
 | `make handoff`, `make check-handoff` | The hand-off set, and its read-back with flat timing at each corner. |
-| `make signoff` | Release 1.1's stages to GDS and its hand-off set, the ECO of release 1.2 and its hand-off set, the sign-off command on both configurations and the own checks on both databases. On 8 threads the release 1.1 part has taken from 4,965 to 12,162 s (1.4 to 3.4 hours) in clean runs, depending on the machine: 4,965 s for commit c70a30e, 9,852 to 12,162 s on the machine of releases 1.0 and 1.1 (10,540 s for the release run of 1.1), and 10,881 s in the release run of 1.2 on a slower one. The whole run with the ECO took 7,535 s in an earlier run of c460ff5 on a faster machine (runs/signoff_release_1_2.rst) and 17,300 s (4.8 hours) in the release run of 1.2; the ECO part took about 6,420 s there. It needs up to 30 GB of memory during the repair after routing (21.6 GB in use at most in the release run of 1.2) and 14 GB in each route. |
-| `make eco-copy`, `make eco-synth` | The patched copy of the sources in `build/eco/src` with its design file for sign-off, and its synthesis with the frozen script. |
-| `make eco-route`, `make eco-gds`, `make eco-views` | The ECO on release 1.1's final database, its route, fill, GDS and new-path report, and its hand-off set in `build/eco/handoff`. |
-| `make eco-bench`, `make eco-four-state`, `make eco-unit-checks` | The patched testbench, four-state check and unit checks on the patched copy. |
-| `make eco-check-lef`, `make eco-check-clock-wires` | The ECO's abstract against release 1.1's, and its clock wires against release 1.1's, each with a `-fault` target that must fail. |
-| `make signoff-eco` | The ECO part of `make signoff` alone, on an existing release 1.1 database. |
+| `make signoff` | The stages to GDS, the hand-off set, the sign-off command and the own checks on the final database. Before release 1.3 it also built release 1.2's ECO. On 8 threads the release 1.1 part has taken from 4,965 to 12,162 s (1.4 to 3.4 hours) in clean runs, depending on the machine: 4,965 s for commit c70a30e, 9,852 to 12,162 s on the machine of releases 1.0 and 1.1 (10,540 s for the release run of 1.1), and 10,881 s in the release run of 1.2 on a slower one. The whole run with the ECO took 7,535 s in an earlier run of c460ff5 on a faster machine (runs/signoff_release_1_2.rst) and 17,300 s (4.8 hours) in the release run of 1.2; the ECO part took about 6,420 s there. It needs up to 30 GB of memory during the repair after routing (21.6 GB in use at most in the release run of 1.2) and 14 GB in each route. |
 | `make check-cells`, `make count-cells`, `make check-clocks`, `make scan-shift` | Own checks: banned cells and SLVT share, cell count by class, insertion delay and skew, scan shift. |
 
 Results go to `build/`, which you may link to a cache folder.
