@@ -189,7 +189,7 @@ OWN_CHECK_FILES := SCAN_DATABASE=$(FLOW)/final.odb CHECK_CELLS_DATABASE=$(FLOW)/
 	SIGNOFF_OUT=$(SIGNOFF_OUT)
 
 .PHONY: signoff
-signoff: $(FLOW)/final.gds
+signoff: $(FLOW)/final.gds $(ECO)/design.json
 	$(MAKE) --no-print-directory -j 3 VIEW_THREADS=4 HANDOFF_THREADS=4 views handoff
 	@rm -rf $(OWN_OUT); mkdir -p $(OWN_OUT); \
 	run_checks() { \
