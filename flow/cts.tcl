@@ -219,6 +219,10 @@ foreach inst $rams {
 # latest. The 40 ps target leaves the RAMs room to run early within the 80 ps
 # skew limit. Each pass legalizes first, because legalizing the new buffers
 # shifted arrivals by up to 16 ps.
+# The latest counts at most 340 ps. The first pass reads the trunk wires before
+# the pads unload them, and branches padded up to such a latest became the
+# latest sinks, 16 ps over the 350 ps cap after routing, while no unpadded
+# register passed 312 ps. Routing took 8 to 10 ps off these estimates.
 proc branch_of {iterm} {
   set net [$iterm getNet]
   set leaf [driver_of $net]
@@ -254,6 +258,7 @@ set pad_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set padded 0
 set flop_skew 40
 set flop_clearance 25
+set latest_ceiling 340
 for {set pass 0} {$pass < 6} {incr pass} {
   detailed_placement
   estimate_parasitics -placement
@@ -270,10 +275,11 @@ for {set pass 0} {$pass < 6} {incr pass} {
     set earliest [tcl::mathfunc::min $earliest {*}$times]
     set latest [tcl::mathfunc::max $latest {*}$times]
   }
+  set reference [expr {min($latest, $latest_ceiling)}]
   set added 0
   dict for {branch times} $branches {
-    if {[tcl::mathfunc::min {*}$times] >= $latest - $flop_skew} continue
-    if {[tcl::mathfunc::max {*}$times] + $flop_clearance > $latest} continue
+    if {[tcl::mathfunc::min {*}$times] >= $reference - $flop_skew} continue
+    if {[tcl::mathfunc::max {*}$times] + $flop_clearance > $reference} continue
     insert_pad [$branch findITerm [expr {[string match ICG* [[$branch getMaster] getName]] ? "CLK" : "A"}]]
     incr added
   }
@@ -285,6 +291,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
 # A RAM more than 66 ps ahead of the latest register at SS gets a BUFx4 in front
 # of its clock pin, one a pass. The 14 ps left to the 80 ps limit cover the
 # change from placement estimates to extracted wires (6 ps at the last release).
+# The latest counts at most 340 ps here too.
 set ram_lead 66
 for {set pass 0} {$pass < 8} {incr pass} {
   detailed_placement
@@ -298,7 +305,7 @@ for {set pass 0} {$pass < 8} {incr pass} {
   foreach inst $rams {
     set pin [get_pins [$inst getName]/clk]
     set time [expr {[lindex [dict values [dict get $latencies $pin]] 0] * 1e12}]
-    if {$time >= $latest - $ram_lead} continue
+    if {$time >= min($latest, $latest_ceiling) - $ram_lead} continue
     insert_pad [$inst findITerm clk]
     incr added
   }

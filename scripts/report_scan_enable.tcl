@@ -31,23 +31,30 @@ sta::set_path_divider /
 set_propagated_clock [all_clocks]
 puts "scan enable: $corner, $database, parasitics $spef, constraints constraints/mds_flow.sdc"
 
-# Count the loads
-set endpoints [all_fanout -from [get_ports scan_en] -endpoints_only -flat]
-puts "scan enable: [llength $endpoints] timing endpoints behind scan_en"
-if {[llength $endpoints] == 0} {
-  error "scan enable: no endpoint behind scan_en"
-}
-
-# Worst setup and hold from the port
+# Worst setup and hold from the port, over every endpoint it reaches
 foreach {kind delay} {setup max hold min} {
-  set path [lindex [find_timing_paths -from [get_ports scan_en] -path_delay $delay -sort_by_slack] 0]
-  if {$path eq ""} {
+  set paths [find_timing_paths -from [get_ports scan_en] -path_delay $delay \
+    -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
     error "scan enable: no $kind path from scan_en"
   }
+  set path [lindex $paths 0]
   set slack [get_property $path slack]
   set pin [get_full_name [get_property $path endpoint]]
-  set clock [get_name [get_property $path endpoint_clock]]
-  puts [format "scan enable: %s %s worst %+.1f ps at %s (%s)" $corner $kind $slack $pin $clock]
+  puts [format "scan enable: %s %s worst %+.1f ps at %s over %d endpoints" $corner $kind $slack $pin [llength $paths]]
+}
+
+# The clock gates' test enables, which are gating checks
+set gate_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == SE"]
+foreach {kind delay} {setup max hold min} {
+  set paths [find_timing_paths -from [get_ports scan_en] -to $gate_pins -path_delay $delay \
+    -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
+    error "scan enable: no $kind path from scan_en to a clock gate"
+  }
+  set path [lindex $paths 0]
+  puts [format "scan enable: %s %s worst %+.1f ps at clock gate %s, %d of %d gates timed" $corner $kind \
+    [get_property $path slack] [get_full_name [get_property $path endpoint]] [llength $paths] [llength $gate_pins]]
 }
 
 # The worst setup path in full
