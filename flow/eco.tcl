@@ -91,6 +91,47 @@ foreach net [$block getNets] {
 # with a floating-point exception in legalCellPos.
 check_placement
 
+# Hold each RAM within the skew limit on the extracted tree
+# The tree stage pads the RAMs on placement estimates, which put u_unit1's RAM
+# 33 ps later than it routed, so that RAM came out 93.2 ps ahead of the latest
+# register at SS (limit 80). A RAM more than 70 ps ahead of the latest register
+# at SS gets a BUFx4 at its clock pin, one a round, and the hold repair below
+# sees the later RAM clocks.
+proc ss_latencies {} {
+  set found {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies {}] core_clk] {
+    dict set found $pin [expr {[dict get $corners SS] * 1e12}]
+  }
+  return $found
+}
+set ram_lead 70
+set ram_pads 0
+for {set round 0} {$round < 4} {incr round} {
+  set latencies [ss_latencies]
+  set latest 0
+  set rams {}
+  dict for {pin time} $latencies {
+    if {[string match *u_macro/clk [get_full_name $pin]]} {
+      dict set rams $pin $time
+    } else {
+      set latest [expr {max($latest, $time)}]
+    }
+  }
+  set added 0
+  dict for {pin time} $rams {
+    if {$time >= $latest - $ram_lead} continue
+    incr ram_pads
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $pin] \
+      -buffer_name eco_ram_clock_$ram_pads -net_name eco_ram_clock_net_$ram_pads
+    puts [format "eco: %s clock at %.1f ps, %.1f ps ahead, padded" [get_full_name $pin] $time [expr {$latest - $time}]]
+    incr added
+  }
+  set earliest [tcl::mathfunc::min {*}[dict values $rams]]
+  puts [format "eco: RAM round %d, latest register %.1f ps, earliest RAM %.1f ps at SS, %d RAM clock pads added" \
+    $round $latest $earliest $added]
+  if {!$added} break
+}
+
 # Give every load of the tie-low cell its own tie
 # Synthesis maps a single tie-low cell for the whole design. Its net to the 103
 # constant loads (cost bits 15:13 and a few flops) reaches 351 ps of slew.
