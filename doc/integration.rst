@@ -6,42 +6,113 @@ and the cloud transcoder carries eight of them. This page gives you what the
 chip must provide around it: the views, placement, clock, port timing, power
 and scan. The port behaviour is in doc/interface.rst and the structure in
 doc/plan.rst. The files and checks below are those that ``make handoff`` builds
-for release 1.1. Every figure comes from the uninterrupted ``make signoff`` of
-release 1.1 at commit 0fb1192 (runs/signoff_release_1_1.rst) unless a section
-names another run. Release 1.0 (commit f9bbd98) hands over the same files,
-except that its constraints are ``mds_func.sdc`` and ``mds_shift.sdc``, which
-need the sign-off command's helper and the block's clock network.
+into ``build/handoff/``. Figures marked as release 1.3's come from its
+uninterrupted ``make signoff`` at commit 2c5e304
+(runs/signoff_release_1_3.rst). Every other figure comes from release 1.1's at
+commit 0fb1192 (runs/signoff_release_1_1.rst), and release 1.3's value is in
+its run record.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 changes the register map only: ``ID`` reads version 2, and
-``STATE`` bits 12:9 carry ``SLOT_FULL`` (doc/interface.rst, Registers and
-Slot state in STATE). Firmware can tell the releases apart by the version.
-No port, pin, pin order, clock, scan chain, supply or outline changes, and
-the abstract ``mds.lef`` of release 1.2 equals release 1.1's byte for byte
-(``make eco-check-lef``). Release 1.2 is an ECO on release 1.1's final
-database, so its layout keeps every cell of release 1.1 in place and every
-clock wire as it was (``make eco-check-clock-wires``).
+Release 1.3 keeps release 1.2's ports, pin order, registers, clocks and
+modes, and ``ID`` still reads version 2. The adapt stage has 64 flops fewer,
+so the eight scan chains hold 1,242 flops each (chain 7: 1,241). Only the adaptation of a
+symbol whose pad was adapted as a value by the symbol before it changes
+(doc/interface.rst, Adaptation). The block is laid out anew, so every file of
+the hand-off set changes: replace all of release 1.2's files. The outline is
+202.608 um by 205.200 um (41,575 um2), 0.864 um narrower than before, and the pins keep their edges, layers and order but not their
+positions (``mds_pins.csv``).
 
-``make eco-views`` writes the hand-off set of release 1.2 from the ECO'd
-database into ``build/eco/handoff/``, with the same files as below. The
-layout, netlist, timing models, parasitics, constraints and pin table are
-rebuilt and read back by the same checks. Replace every file of release 1.1
-with release 1.2's, because the netlist, parasitics and models differ. The
-timing figures in the sections below are release 1.1's. Release 1.2's are in
-its release run's record (runs/signoff_release_1_2.rst, Hand-off set), with
-the worst port slack of each interface at each mode and corner. Two things
-move there. The new paths into ``axi_rdata`` bits 12:8 keep at least
-+282.8 ps of setup at SS and +20.2 ps of hold at FF. The core-clock port
-budgets of release 1.2 count from another reference register at FF and at TT
-in shift mode (the register nearest the mean arrival changed when the mean
-moved by hundredths of a picosecond), so its constraints carry input and
-output delays up to 2.5 ps apart from release 1.1's, and its worst input hold
-at FF is +3.1 ps (``e0_actx_wr_data[69]``, func) against +5.6 ps on the release
-1.1 database that its run rebuilt and +9.9 ps in release
-1.1's release run. Use release 1.2's constraints with its models; they were
-read back within 0.1 ps of sign-off's port slacks.
+Release 1.3's worst port slacks, from sign-off's slack tables of its release
+run:
+
+.. list-table:: Worst port slack by interface, setup / hold (ps), release 1.3
+   :header-rows: 1
+
+   * - Ports
+     - func SS
+     - func TT
+     - func FF
+     - shift SS
+     - shift TT
+     - shift FF
+   * - ``axi_*``
+     - 893.5 / 63.1
+     - 981.1 / 39.8
+     - 1031.3 / 22.5
+     - 7198.9 / 41.7
+     - 7279.9 / 31.5
+     - 7309.2 / 17.1
+   * - ``ctrl_phase``
+     - 609.6 / 132.6
+     - 662.9 / 88.4
+     - 693.8 / 61.4
+     - 7299.5 / 132.8
+     - 7349.9 / 85.8
+     - 7384.1 / 62.2
+   * - ``e0_*``
+     - 243.9 / 26.5
+     - 395.3 / 22.0
+     - 466.0 / 14.0
+     - 6933.8 / 26.3
+     - 7084.0 / 24.6
+     - 7155.7 / 13.2
+   * - ``e1_*``
+     - 241.9 / 30.7
+     - 401.4 / 23.0
+     - 488.2 / 14.1
+     - 6931.7 / 30.4
+     - 7088.3 / 25.6
+     - 7178.4 / 13.3
+   * - ``e2_*``
+     - 177.3 / 18.5
+     - 337.1 / 20.6
+     - 427.0 / 16.2
+     - 6867.2 / 18.3
+     - 7024.1 / 23.2
+     - 7117.3 / 15.4
+   * - ``e3_*``
+     - 171.8 / 20.8
+     - 328.0 / 17.9
+     - 416.1 / 10.6
+     - 6861.7 / 20.5
+     - 7015.0 / 20.5
+     - 7106.4 / 9.8
+   * - ``fctx_*``
+     - 41.7 / 89.7
+     - 195.5 / 52.7
+     - 279.5 / 22.6
+     - 6971.8 / 89.5
+     - 7128.6 / 55.3
+     - 7209.2 / 21.8
+   * - ``rst_n``
+     - 1203.5 / none
+     - 1218.0 / none
+     - 1224.8 / none
+     - 1203.5 / none
+     - 1218.0 / none
+     - 1224.8 / none
+   * - ``scan_*``
+     - 396.2 / 41.7
+     - 518.7 / 28.6
+     - 565.4 / 20.2
+     - 7086.4 / 41.4
+     - 7205.7 / 31.2
+     - 7255.7 / 19.5
+
+The ``rst_n`` port is timed by a maximum delay alone and has no hold check.
+Every hold slack at the ports is positive; the smallest is +9.8 ps at
+``e3_actx_wr_data[29]`` in shift mode at FF.
+
+The block is not signed off in release 1.3: a superblock after a tile
+boundary into a one-column tile can take 3,614 cycles against the bound of
+3,200 (doc/interface.rst, Throughput).
+
+Release 1.2 (commit c460ff5) changed the register map only: ``ID`` reads
+version 2, and ``STATE`` bits 12:9 carry ``SLOT_FULL``. It was an ECO on
+release 1.1's final database, with release 1.1's abstract and clock wires,
+and its hand-off set is ``build/eco/handoff/`` at that commit.
 
 Views
 -----
@@ -218,7 +289,8 @@ FF, which the note also gives.
 Read the sequential cells with the clock gates' open-gate condition
 (``when : "(ENA) + (!ENA * SE)"`` on the ``GCLK`` arcs of the ``ICG`` cells)
 removed, as sign-off does. With the platform's files as they are, a timer
-that holds ``scan_en`` at 1 clocks 2,042 of the 9,999 registers in shift mode.
+that holds ``scan_en`` at 1 clocks about a fifth of the registers in shift
+mode (2,042 of 9,999 in release 1.1).
 ``flow/handoff_libs.tcl`` writes such copies into the views folder, and the
 hand-off constraints and both checks below read them.
 
@@ -323,7 +395,7 @@ Placement
    * - Item
      - Value
    * - Outline
-     - 203.472 um by 205.200 um (41,752 um2), origin at the south-west
+     - 202.608 um by 205.200 um (41,575 um2), origin at the south-west
        corner, core inset by 2.16 um on every side
    * - Engine ports ``e0_`` and ``e1_``
      - West edge, on M4 and M6, engine 0 in the south half and
@@ -543,9 +615,9 @@ Scan
 
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]`` in mode ``shift``
 (``scan_en`` = 1), clocked from ``clk`` at up to 100 MHz. The scan flops have
-only an inverted output, and each holds 1,250 flops (chain 7: 1,249). After
+only an inverted output, and each holds 1,242 flops (chain 7: 1,241). After
 the clock tree is built, the chains are cut from one depth-first walk of the
-tree, so that neighbours on a chain share a leaf buffer (8,912 of 9,991
+tree, so that neighbours on a chain share a leaf buffer (8,848 of 9,927
 links); chain 7 inverts from ``scan_in`` to ``scan_out`` and the others do
 not. Every chain starts and ends on a core register, so all ``scan_in`` and
 ``scan_out`` ports are timed on the core clock (``mds_pins.csv``). Release
@@ -559,6 +631,6 @@ constraints give it no arcs and no budget. Only the flow's SDC times its paths
 to the SE pins of the scan flops and clock gates and to the divider's gate,
 with an input budget of 2.5 ns of the 10 ns shift period on the shift clock.
 On the final database of the release run of 1.3 that budget left
-SCAN_SETUP_SS of setup at SS and SCAN_HOLD_FF of hold at FF
++5,037.7 ps of setup at SS and +23.4 ps of hold at FF
 (``make report-scan-enable``, runs/signoff_release_1_3.rst). Give
 ``scan_en`` at most 2.5 ns from the shift clock's edge at the block's pin.

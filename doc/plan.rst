@@ -636,7 +636,15 @@ the one that clocks the RAM earlier is kept (runs/clock_tree_ram_tap.rst).
 The offset is bounded by the skew limit, which counts every sink of the core
 clock, the RAM pins included. After the register branches are padded to about
 40 ps, a RAM may run at most 66 ps ahead of the latest register at SS on
-placement wires. The 14 ps left to the 80 ps limit cover the change to extracted
+placement wires. Both the branch pads and the RAM pads count the latest
+register as at most 340 ps. A gate's branch can read up to 387 ps on
+placement wires and route at 282 ps, and pads placed against such a latest
+set the insertion after routing (366 ps against the 350 ps cap), so the
+ceiling keeps every padded branch below the cap. The same estimates put a RAM
+pin up to 33 ps later than it routes, so the repair after routing measures
+every RAM clock pin and the latest register at SS on the extracted wires and
+puts a ``BUFx4`` in front of each RAM clock pin that leads by more than 70 ps,
+before its hold repair. The 14 ps left to the 80 ps limit cover the change to extracted
 wires, which was 6 ps in release 1.0. At TT and FF every latency shrinks with
 the corner (FF is about 0.7 of SS), so SS binds. A RAM that comes out earlier is
 padded with a ``BUFx4`` at its pin, one a pass. The RAM never sets the insertion
@@ -836,8 +844,10 @@ Floorplan
 The outline follows from 53% starting utilization, near square. The first
 plan took about 6,600 um2 of cells (some 7,500 flops, most of them scan flops
 of 0.36 um2) and 14,045 um2 of macros, which gave about 39,000 um2. The
-floorplan script derives the outline from the frozen RTL's synthesized netlist
-as follows, and every other coordinate from the outline.
+floorplan script derives the outline from the synthesized netlist of the
+patched sources as follows, and every other coordinate from the outline. The
+figures are release 1.3's (release 1.1's netlist held 7,119 um2 and gave a
+die 203.47 um wide).
 
 .. list-table::
    :header-rows: 1
@@ -848,25 +858,25 @@ as follows, and every other coordinate from the outline.
      - Value
    * - Synthesized cell area
      - from the netlist
-     - 7,119 um2
+     - 7,060 um2
    * - Macro area
      - ten macros of 16.72 um by 84 um
      - 14,045 um2
    * - Core area at 53%
-     - (7,119 + 14,045) / 0.53
-     - 39,932 um2
+     - (7,060 + 14,045) / 0.53
+     - 39,821 um2
    * - Core height
      - square root, up to a step of 2.16 um
      - 200.88 um
    * - Core width
      - core area over height, up to a step of 0.432 um
-     - 199.15 um
+     - 198.29 um
    * - Die
      - core with a margin of 2.16 um on every side
-     - 203.47 um by 205.20 um
+     - 202.61 um by 205.20 um
    * - Die area
      - at most 42,000 um2 by the specification's outline goal
-     - 41,752 um2
+     - 41,575 um2
 
 The height steps keep the RAM pins on M4 tracks, and the width steps are a
 multiple of the site width and the M5 pitch. The core must also hold two RAM

@@ -276,6 +276,38 @@ router's overflow on later rows.
      - 0
      - 0 from the router, no deck marker beyond a stock block's
      - 9,369 um2
+   * - Release 1.3, development run at 3b01a22 (`signoff_release_1_3.rst`_)
+     - sign-off passed but the pending goal and ``record``; core insertion
+       366.1 ps over its cap
+     - +10.9 ps, all clocks, modes and corners
+     - not read apart
+     - 0
+     - +7.6 ps
+     - 0
+     - 0 from the router, no deck marker beyond a stock block's
+     - 9,337 um2
+   * - Release 1.3, third release attempt at 9f24296
+       (`signoff_release_1_3.rst`_)
+     - SIGNOFF OPEN on the pending goal, GDS, hand-off set; core skew
+       93.2 ps over its cap
+     - +14.6 ps, all clocks, modes and corners
+     - not read apart
+     - 0
+     - +2.8 ps
+     - 0
+     - 0 from the router, no deck marker beyond a stock block's
+     - 9,344 um2
+   * - Release 1.3, uninterrupted ``make signoff`` at 2c5e304
+       (`signoff_release_1_3.rst`_)
+     - SIGNOFF OPEN on the pending goal, GDS, hand-off set, own checks
+       13 of 13
+     - +13.0 ps, all clocks, modes and corners
+     - not read apart
+     - 0
+     - +8.1 ps
+     - 0
+     - 0 from the router, no deck marker beyond a stock block's
+     - 9,395 um2
 
 From the clock-tree rows on, clocks are propagated through the built tree, repair
 works at SS and FF in one session, and the hold column gives the worse of the two
@@ -375,6 +407,7 @@ Records
 - `hold_recovery_trial.rst`_
 - `signoff_release_1_1.rst`_
 - `signoff_release_1_2.rst`_
+- `signoff_release_1_3.rst`_
 
 .. _pdn_stacked_vias.rst: pdn_stacked_vias.rst
 .. _scan_enable_timing.rst: scan_enable_timing.rst
@@ -399,5 +432,6 @@ Records
 .. _hold_recovery_trial.rst: hold_recovery_trial.rst
 .. _signoff_release_1_1.rst: signoff_release_1_1.rst
 .. _signoff_release_1_2.rst: signoff_release_1_2.rst
+.. _signoff_release_1_3.rst: signoff_release_1_3.rst
 .. _route_repeat.rst: route_repeat.rst
 .. _eco_slot_full.rst: eco_slot_full.rst

@@ -70,6 +70,11 @@ SE pins of the scan flops and clock gates and to the divider's gate. Only the
 flow's SDC times it, with 2.5 ns of input budget on the 10 ns shift clock, and
 no flow stage fails on that slack. ``scripts/report_scan_enable.tcl`` reads
 that slack on the final database with sign-off's extraction. In the release
-run of 1.3 (runs/signoff_release_1_3.rst) it was SCAN_SETUP_SS of setup at SS
-and SCAN_HOLD_FF of hold at FF over SCAN_ENDPOINTS endpoints.
+run of 1.3 (runs/signoff_release_1_3.rst) it was +5,037.7 ps of setup at SS
+and +23.4 ps of hold at FF over 9,927 flop endpoints (the worst hold at the
+first stage of the reset synchronizer), and at least +138.5 ps of hold at
+117 of the 119 clock gates. The two others, ``_91669_`` and ``_91670_``, are
+clocked by ``ctrl_clk``: the flow's constraints false-path ``scan_en`` to
+``core_clk`` and ``ctrl_clk``, and the shift clock does not reach past the
+divider, so no path to them is timed at all.
 

@@ -1,19 +1,19 @@
 name,figure,value
-mds,bench_sb_cycles,2831
-mds,bench_sb_interval,352
-mds,cell_area_um2,9365.89
-mds,core_area_um2,40005.7
-mds,die_area_um2,41752.5
+mds,bench_sb_cycles,3614
+mds,bench_sb_interval,691
+mds,cell_area_um2,9394.59
+mds,core_area_um2,39832.1
+mds,die_area_um2,41575.2
 mds,excepted_endpoints,4
 mds,exceptions,6
-mds,hold_slack_ns,0.009861
+mds,hold_slack_ns,0.008081
 mds,max_delays_ns,1.25
 mds,period_ns,1.25
-mds,power_mw,77.8027
-mds,setup_slack_ns,0.023135
-mds,synth_cells,55014
-mds,timed_endpoints,44986
-mds,wire_length_um,652048
+mds,power_mw,78.1851
+mds,setup_slack_ns,0.012969
+mds,synth_cells,54684
+mds,timed_endpoints,44730
+mds,wire_length_um,651156
 mds_eco,bench_sb_cycles,2831
 mds_eco,bench_sb_interval,352
 mds_eco,cell_area_um2,9365.89

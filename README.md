@@ -8,18 +8,18 @@ bit costs to its engine, and adapts the set with the symbols the engine
 returns. The block `mds` is one flat level on ASAP7 at 800 MHz under the
 yield-approved cell list, with ten 256x128 SRAM macros.
 
-![Routed design](runs/routed_eco_small.png)
+![Routed design](runs/routed_small.png)
 
-The block is **signed off** as release 1.2, which adds `STATE.SLOT_FULL` and
-`ID` version 2 as an ECO on release 1.1's final database. One uninterrupted
-`make signoff` in a fresh clone at commit c460ff5 built release 1.1's database,
-the ECO and both hand-off sets, and ended in `SIGNOFF PASS` on both
-configurations (`mds` 29 passed, `mds_eco` 31 passed, none pending) with the
-own checks passing 13 of 13 on release 1.1's database and 16 of 16 on the
-ECO'd one, in 17,300 s (runs/signoff_release_1_2.rst). Releases 1.1 (commit
-0fb1192) and 1.0 (commit f9bbd98) stay signed off and buildable from their
-commits. The RTL is frozen at commit 664f8cb (doc/plan.rst, RTL freeze): all
-three releases build it unchanged, and release 1.2 patches a copy of it.
+Release 1.3 is the current design. It keeps release 1.2's function and
+registers, decodes each adaptation rate from the word that is adapted
+(doc/plan.rst, Update pipeline), and is laid out anew from the patched
+sources. One uninterrupted `make signoff` in a fresh clone at commit
+2c5e304 ended in `SIGNOFF OPEN`: 28 checks passed, the superblock goal stayed open, and the own checks passed 13 of 13, in 5,164 s (runs/signoff_release_1_3.rst). The block is
+**not signed off** in release 1.3, because the superblock bound of 3,200
+cycles is missed at a tile boundary into a one-column tile (3,614 cycles,
+listed in `signoff/pending`). Releases 1.0 to 1.2 passed sign-off, but their
+worst-case run never crossed a tile boundary, and their scheduler is the same,
+so they miss the bound there too.
 
 ## Releases
 
@@ -28,6 +28,7 @@ three releases build it unchanged, and release 1.2 patches a copy of it.
 | 1.0 | f9bbd98 | signed off, `SIGNOFF PASS`, own checks 10 of 10 (runs/signoff_uninterrupted.rst) | `git checkout f9bbd98`, link `build/` to an empty folder, `make signoff` |
 | 1.1 | 0fb1192 | signed off, `SIGNOFF PASS`, own checks 13 of 13 (runs/signoff_release_1_1.rst) | `git checkout 0fb1192`, link `build/` to an empty folder, `make signoff` |
 | 1.2 | c460ff5 | signed off, `SIGNOFF PASS` on `mds` and `mds_eco`, own checks 13 of 13 and 16 of 16 (runs/signoff_release_1_2.rst) | `git checkout c460ff5`, link `build/` to an empty folder, `make signoff`: it builds release 1.1's database, the ECO and both hand-off sets; release 1.2's set is `build/eco/handoff/` |
+| 1.3 | 2c5e304 | not signed off, `SIGNOFF OPEN` with one pending goal, own checks 13 of 13 (runs/signoff_release_1_3.rst) | `git checkout 2c5e304`, link `build/` to an empty folder, `make signoff`; the hand-off set is `build/handoff/` |
 
 On main, `rtl/` and `tb/` are still those of 0fb1192. Every change since is
 a patch in `eco/`, which `make eco-copy` applies in order to a copy of the
@@ -40,46 +41,131 @@ run at commit c460ff5.
 ## Targets and results
 
 Each release's figures come from its one uninterrupted `make signoff` in a
-fresh clone with an empty `build/`: release 1.2 at commit c460ff5
-(runs/signoff_release_1_2.rst), release 1.1 at commit 0fb1192
-(runs/signoff_release_1_1.rst, figures in runs/signoff.csv) and release 1.0 at
-commit f9bbd98 (runs/signoff_uninterrupted.rst). Release 1.2's run rebuilt
-release 1.1's database, whose route differs from build to build (Release 1.2,
-open items), and made the ECO on it.
+fresh clone with an empty `build/`: release 1.3 at commit 2c5e304
+(runs/signoff_release_1_3.rst), release 1.2 at commit c460ff5
+(runs/signoff_release_1_2.rst) and release 1.1 at commit 0fb1192
+(runs/signoff_release_1_1.rst). Release 1.0's are in
+runs/signoff_uninterrupted.rst. Bench figures are the same in every build of
+a release, because the bench runs from fixed seeds.
 
-| Target | Limit | Release 1.2 | Release 1.1 | Release 1.0 |
+| Target | Limit | Release 1.3 | Release 1.2 | Release 1.1 |
 |---|---|---|---|---|
-| Superblock of 512 updates (bench `test=worst`) | 3,200 cycles | 2,831 | 2,831 | 2,831 |
-| Block interval, steady state (bench `test=workload`) | 800 cycles | 352 | 352 | 352 |
-| Setup, both modes, SS, TT and FF, routed | 0 ps | +23.5 ps (func, SS) | +23.1 ps (func, SS) | +13.1 ps |
-| Hold, both modes, SS, TT and FF, routed | 0 ps | +3.1 ps (func, FF, input port `e0_actx_wr_data[69]`) | +9.9 ps (func and shift, FF) | +3.1 ps |
-| Hold at the RAM inputs, FF | 20 ps (goal of 1.1) | +24.1 ps | +24.1 ps | +3.1 ps |
-| Hold buffers in the final database | 7,000 (goal of 1.1) | 6,582 | 6,564 | 10,684 |
-| Core clock insertion, SS | 350 ps | 340.9 ps | 341.1 ps | 330.4 ps |
-| Control clock insertion, SS | 420 ps | 293.1 ps | 292.8 ps | 292.1 ps |
-| Skew, core and control, SS, TT, FF | 80 ps | 64.2 ps (core, SS, RAM pins included), 8.7 ps (control) | 64.5 ps, 8.6 ps | 55.8 ps, 7.2 ps |
-| Static IR drop per rail | 2% | 0.65% VDD, 0.62% VSS | 0.65%, 0.62% | 0.55%, 0.66% |
+| Superblock of 512 updates (bench `test=worst`) | 3,200 cycles | **3,614, missed** at a boundary from a tile 8 wide into a one-column tile; 2,987 at every other boundary and 2,831 inside a tile | 2,831, one 8 x 5 tile only | 2,831, the same run |
+| Block interval, steady state, tiles 8 wide (bench `test=workload`) | 800 cycles | 691, with 512 two-word updates in every superblock | 352, with 120 to 360 updates a superblock | 352 |
+| Setup, both modes, SS, TT and FF, routed | 0 ps | +13.0 ps (func, SS, `u_unit2` `bypass` to `pending_data`) | +23.5 ps (func, SS) | +23.1 ps (func, SS) |
+| Hold, both modes, SS, TT and FF, routed | 0 ps | +8.1 ps (func and shift, FF, `pub_data` to `u_slot2` `relay_data`) | +3.1 ps (func, FF, input port `e0_actx_wr_data[69]`) | +9.9 ps (func and shift, FF) |
+| Hold at the RAM inputs, FF | 20 ps (goal of 1.1) | **+16.4 ps, goal missed** | +24.1 ps | +24.1 ps |
+| Hold buffers in the final database | 7,000 (goal of 1.1) | **7,923, goal missed** | 6,582 | 6,564 |
+| Core clock insertion, SS | 350 ps | 348.3 ps | 340.9 ps | 341.1 ps |
+| Control clock insertion, SS | 420 ps | 294.4 ps | 293.1 ps | 292.8 ps |
+| Skew, core and control, SS, TT, FF | 80 ps | 72.2 ps (core, FF, RAM pins included), 9.7 ps (control, SS) | 64.2 ps, 8.7 ps | 64.5 ps, 8.6 ps |
+| Static IR drop per rail | 2% | 1.41% VDD, 1.33% VSS | 0.65%, 0.62% | 0.65%, 0.62% |
 | DRC | no marker beyond a stock block's | none | none | none |
 | LVS, routing, equivalence, slew, gate-level simulation | clean | clean | clean | clean |
-| Die area, outline | 42,000 um2 | 41,752 um2 (203.47 x 205.20 um) | the same | the same |
+| Die area, outline | 42,000 um2 | 41,575 um2 (202.61 x 205.20 um) | 41,752 um2 (203.47 x 205.20 um) | the same |
 | Starting utilization | 53% | 53% | 53% | 53% |
 | Banned cell instances | 0 | 0 | 0 | 0 |
-| SLVT share | 32% of cells | 4.6% | 4.6% | 4.3% |
-| Cells (no fill, tap, decap) | about 50,000 | 67,513 final (37 added by the ECO) | 58,770 placed, 67,476 final | 58,770, 71,369 |
-| Cell area | | 9,369 um2 | 9,366 um2 | 9,638 um2 |
+| SLVT share | 32% of cells | 4.3% | 4.6% | 4.6% |
+| Cells (no fill, tap, decap) | about 50,000 | 68,611 final, 58,720 placed, 54,684 synthesized | 67,513 final (37 added by the ECO) | 58,770 placed, 67,476 final |
+| Cell area | | 9,395 um2 | 9,369 um2 | 9,366 um2 |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% |
 | Mutants caught, all and control | 85%, 70% | 93% (28 of 30), 100% (20 of 20) | 93% (28 of 30), 100% (20 of 20) | the same |
-| Average power, sustained workload, TT | | 77.8 mW, 63.0 mW of it in the RAMs | 77.8 mW | 77.5 mW |
-| Hand-off constraints against sign-off's port slacks | 0.1 ps | 3,805 to 3,811 ports a mode and corner, passed | 3,806 to 3,811 ports a mode and corner, passed | not checked |
-| Hand-off models against sign-off's port slacks | never kinder (0.05 ps), 1 ps below | 3,804 to 3,810 ports a mode and corner, passed | 3,805 to 3,810 ports a mode and corner, passed | not checked |
+| Average power, sustained workload, TT | | 78.2 mW, 63.0 mW of it in the RAMs | 77.8 mW | 77.8 mW |
+| Hand-off constraints against sign-off's port slacks | 0.1 ps | 3,805 to 3,811 ports a mode and corner, passed | 3,805 to 3,811 ports a mode and corner, passed | 3,806 to 3,811 ports a mode and corner, passed |
+| Hand-off models against sign-off's port slacks | never kinder (0.05 ps), 1 ps below | 3,804 to 3,810 ports a mode and corner, passed | 3,804 to 3,810 ports a mode and corner, passed | 3,805 to 3,810 ports a mode and corner, passed |
 
-Core setup after placement with an ideal clock was -27.9 ps against a floor of
--62 ps, and control +560.8 ps against -125 ps (`make place`, both runs).
+Core setup after placement with an ideal clock was -28.2 ps against a floor of
+-62 ps, and control +546.9 ps against -125 ps (`make place`, release run of
+1.3).
+
+With tiles narrower than 8 columns the block interval exceeds 800 cycles
+at 512 two-word updates in every superblock (805 cycles at 7 columns), as
+doc/interface.rst (Throughput) states.
 
 RAM timing and power rest on a typical-only view, so paths through the RAMs
-and the IR drop are estimates. The block is 35% over the planned
-50,000 cells, mostly in flops and hold buffers, with `LANES` at its minimum
-of 4 (doc/plan.rst, Size and LANES).
+and the IR drop are estimates. The block is 37% over the planned
+50,000 cells in its final database, mostly in flops and hold buffers, with
+`LANES` at its minimum of 4 (doc/plan.rst, Size and LANES). The synthesized
+netlist holds 54,684 cells, and sign-off's size check allows 1.5 times the
+planned 50,000 there.
+
+## Release 1.3
+
+Release 1.3 is commit 2c5e304. It changes the adapt stage and lays the
+block out again:
+
+- `eco/adapt_rate_rtl.patch` decodes the rate of an update from the word that
+  enters the adapt stage, the held word or the capture. Before, the held word
+  took flags kept from before its last update, so a symbol whose pad was an
+  entry that the previous symbol had adapted as a value, in the same word and
+  within four idle cycles, adapted with the old counter's rate. The patch
+  removes 64 flops.
+- `eco/adapt_rate_tb.patch` adds those cases to `test=pipeline`, with 0 to 5
+  idle cycles between the two symbols and in both orders. They fail on the
+  RTL of releases 1.0 to 1.2, planted as
+  `tests/faults/adapt_rate_stale_flags.patch`, which sign-off's `faults`
+  check repeats. The reference model now keeps bit 15 of a pad that an array
+  adapts as a value, as the RTL does (doc/interface.rst, Adaptation).
+- `eco/tile_boundary_tb.patch` runs every width into every width in
+  `test=worst`, and `eco/block_interval_tb.patch` loads `test=workload` with
+  512 two-word updates in every superblock of tiles 8 wide.
+- The flow synthesizes the patched copy, and `signoff/mds.toml` judges it
+  with the lock's limits (the cell limit is the planned 50,000). The clock
+  tree's balancing pads stop at a latest register of 340 ps, and the repair
+  after routing pads the clock of each RAM that runs more than 70 ps ahead of
+  the latest register at SS (doc/plan.rst, RAM clock).
+- The specification states the condition for a core-only reset, the reset
+  value of `STATE` and other gaps (doc/interface.rst).
+
+The new layout changes every hand-off file, the outline included
+(doc/integration.rst, Release 1.3).
+
+Open in release 1.3:
+
+- The superblock bound is missed at a tile boundary into a one-column tile,
+  3,614 cycles against 3,200 (bench `test=worst`, `LANES` = 4). The new
+  tile's first row runs on the unit whose slot can still hold the set that the
+  previous tile's next row reads at its last two columns, and at one column
+  it publishes its column-0 set, so its publish waits about 780 cycles. The
+  row below it cannot start before the previous tile's row on its unit has
+  finished, so a later start would only move the wait ahead of `eN_start`.
+  No mend was found within the one-slot ring (doc/plan.rst, Legal width).
+- `scan_en` is not timed at sign-off. Both sign-off modes hold it by case
+  analysis, and the hand-off constraints and models give it no budget or
+  arc. The flow's constraints time it with 2.5 ns on the 10 ns shift clock
+  (`make report-scan-enable`): in the release run, +5,037.7 ps of setup at SS
+  and +23.4 ps of hold at FF over 9,927 flop endpoints, and at least
+  +138.5 ps of hold at the clock gates. Two clock gates of the control clock (`_91669_` and
+  `_91670_`, enabled by `u_regs/write_offer` and `read_offer`) get no timed
+  path even there: the flow's constraints false-path `scan_en` to `core_clk`
+  and `ctrl_clk`, and the shift clock does not reach past the divider.
+- Hold at the RAM inputs at FF is +16.4 ps against release 1.1's goal of
+  20 ps, and the final database holds 7,923 hold buffers against its goal of
+  7,000. To meet the skew cap, the repair after routing padded the clocks of
+  the five RAMs that ran 80 to 97 ps ahead of the latest register at SS, which
+  takes hold from their inputs and adds hold buffers there. The third release
+  attempt, without those pads, read +22.9 ps and 7,242 hold buffers but
+  missed the skew cap (runs/signoff_release_1_3.rst). Sign-off's hold passes
+  at +8.1 ps.
+- The static IR drop rose from 0.65% to 1.41% (VDD) and 1.33% (VSS), within
+  the 2% limit. The worst point is at `clkbuf_ram_9` (119.88, 54.81), the
+  driver of one RAM's clock feed; the cause of the rise was not traced.
+- The specification's clock table says that `ctrl_phase` is high throughout
+  reset, but it keeps toggling until the control reset takes effect. Its
+  Slot state section gives the reset edge without the synchronizer's
+  allowance that the reset section gives, and one sentence names a
+  "readback window" section that is titled Context readback.
+- The testbench still checks the old core-only reset condition (every
+  engine idle) rather than `STATE.SCHED_BUSY`, and for a core-only reset it
+  treats above-context words as unknown from 16 cycles before the reset where
+  the specification allows 13.
+- The repair after routing in `flow/eco.tcl` orders its hold buffers by STA
+  pin handles, so each build routes differently (runs/route_repeat.rst), and
+  the input-port hold repair margin of 20 ps is below the 30 ps that a route
+  can take. The flow was not changed for this.
+- Two mutants survive sign-off's mutant run (doc/plan.rst, Verification).
+- The RAM `fakeram_256x128` has a typical-only view, and no chip-level run
+  has read the models (doc/integration.rst).
 
 ## Release 1.2
 
@@ -256,7 +342,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` needs the Debian package
 | `make route`, `make gds` | Clock tree, repair, routing, repair after routing, fill, final netlist and GDS. |
 | `make views`, `make check-views` | The abstract and the timing models of each corner, and their read-back. |
 | `make handoff`, `make check-handoff` | The hand-off set, and its read-back with flat timing at each corner. |
-| `make signoff` | The stages to GDS, the hand-off set, the sign-off command and the own checks on the final database. Before release 1.3 it also built release 1.2's ECO. On 8 threads the release 1.1 part has taken from 4,965 to 12,162 s (1.4 to 3.4 hours) in clean runs, depending on the machine: 4,965 s for commit c70a30e, 9,852 to 12,162 s on the machine of releases 1.0 and 1.1 (10,540 s for the release run of 1.1), and 10,881 s in the release run of 1.2 on a slower one. The whole run with the ECO took 7,535 s in an earlier run of c460ff5 on a faster machine (runs/signoff_release_1_2.rst) and 17,300 s (4.8 hours) in the release run of 1.2; the ECO part took about 6,420 s there. It needs up to 30 GB of memory during the repair after routing (21.6 GB in use at most in the release run of 1.2) and 14 GB in each route. |
+| `make signoff` | The stages to GDS, the hand-off set, the sign-off command and the own checks on the final database. The release run of 1.3 took 5,164 s on 8 threads (runs/signoff_release_1_3.rst). Earlier release runs took from 4,965 to 12,162 s for the same stages, depending on the machine, and release 1.2's, which also built its ECO, 17,300 s. It needs up to 30 GB of memory during the repair after routing and 14 GB in each route. |
+| `make report-scan-enable` | The slack of `scan_en` on the flow's constraints at SS and FF, which no sign-off mode times. |
 | `make check-cells`, `make count-cells`, `make check-clocks`, `make scan-shift` | Own checks: banned cells and SLVT share, cell count by class, insertion delay and skew, scan shift. |
 
 Results go to `build/`, which you may link to a cache folder.
