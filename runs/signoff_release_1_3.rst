@@ -119,7 +119,8 @@ clock tree 177, repair after the tree 174, global route 265, detailed route
    PASS  faults       17 of 17 items passed
    figures: bench_sb_interval=691 bench_sb_cycles=3614 synth_cells=54684 die_area_um2=41575 core_area_um2=39832 cell_area_um2=9394.6 wire_length_um=6.5116e+05 power_mw=78.185 period_ns=1.25 setup_slack_ns=0.012969 hold_slack_ns=0.008081 timed_endpoints=44730 exceptions=6 excepted_endpoints=4 max_delays_ns=1.25
 
-The ``record`` check wrote the figures to runs/signoff.csv. The own checks
+The ``record`` check wrote the figures to the ``mds`` rows of
+runs/signoff.csv; its ``mds_eco`` rows stay release 1.2's. The own checks
 passed 13 of 13, ``check-clocks`` among them:
 
 .. code-block:: text
