@@ -33,7 +33,7 @@ clock, and ``ctrl_phase`` tells you which ``clk`` edges are control edges.
    * - ``ctrl_phase``
      - out
      - High during each ``clk`` cycle whose closing rising edge is also a
-       rising edge of the control clock. It is high throughout reset.
+       rising edge of the control clock.
    * - ``scan_en``
      - in
      - Scan shift enable. Hold it at 0 in functional operation.
@@ -314,7 +314,10 @@ in column order within a row, once:
 - for r > 0, the slot of the row above holds (r-1, min(c+1, W-1));
 - for r = 0, the row before it (the previous tile's last row, if any) has
   finished column min(c+1, W'-1), where W' is that tile's width;
-- for (0, 0), no frame-context load is in progress.
+- for (0, 0), no frame-context load is in progress;
+- for a superblock that publishes its column-0 set (W = 1, a row other than
+  the tile's last), the slot of its unit is empty, or the next unit has
+  started the superblock that reads the set in that slot for the last time.
 
 A row therefore runs at least two columns behind the row above, also across a
 tile boundary, so a new tile never writes an above context that the previous
@@ -390,7 +393,7 @@ Registers
 The AXI4-Lite port has 12-bit byte addresses and 32-bit data, and runs on the
 control clock. Its outputs change only at control edges. Writes take all 32
 bits (``axi_wstrb`` is ignored). A write answers OKAY. A read answers OKAY,
-except as stated for the readback window. Reads of unmapped addresses,
+except as stated under Context readback. Reads of unmapped addresses,
 reserved bits and write-only registers return 0, and writes to unmapped
 addresses are ignored. A read whose handshake (``axi_arvalid`` and
 ``axi_arready``) completes at control edge E returns every register but
@@ -594,9 +597,3 @@ within 3,200 cycles, and with tiles 8 columns wide the block finishes a
 superblock every 800 cycles or less on average. Below 8 columns the two-column
 lag leaves units idle. The plan gives the figures for each width.
 
-The first row of a one-column tile is an exception. It publishes its
-column-0 set into the slot of its unit, which can still hold the set that
-the previous tile's next row reads at its last two columns. After a tile 7
-or 8 columns wide, directly or across one tile of a single row, the first
-superblock of a one-column tile therefore waits for its slot and takes up to 3,614
-cycles with ``LANES`` = 4. The block misses the 3,200-cycle bound there.

@@ -406,6 +406,20 @@ previous tile's last rows still read. A tile's first superblock also waits
 for a frame-context load in progress, and a load that has not started waits
 until the queued tile has copied the snapshot.
 
+A superblock that publishes its column-0 set, which only a one-column tile
+does, also waits until slot ``k`` is empty or unit ``k+1`` has started the
+superblock that reads the set in it for the last time. At a boundary into a
+one-column tile, the new tile's first three rows would otherwise start while
+their slots still hold sets that rows of the previous tile read at their last
+two columns, and each publish would wait for the reader to reach its last
+column, up to 3,615 cycles for the superblock. The row below a held row
+cannot start before the previous tile's row on its own unit has finished, and
+that row has released the held row's slot by then, so the hold costs little
+time. The scheduler finds the releasing superblock from the reader's column
+and the slot's tag. It counts the slot as taken from the writer's done until
+the full flag rises, because the set passes two relay stages after the done
+and the tag is stale until then.
+
 Throughput for each width
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -481,30 +495,36 @@ At W = 8 the rows settle exactly two columns apart, which is the lag that the
 start rule keeps anyway, so no unit waits for its slot inside the tile. The
 legal width is therefore 1 to 8, and the scheduler refuses a wider tile.
 
-A tile boundary into a one-column tile is the exception. The new tile's first
-row runs on the unit after the previous tile's last row, whose slot may still
-hold the set that the row below it reads at its last two columns, and at
-W = 1 the first row publishes its column-0 set. Its publish then waits until
-that row has copied the set at its last column. ``test=worst`` runs every
-width into every width with 512 two-word updates in every superblock:
+A tile boundary into a one-column tile relies on the hold of column-0
+publishes above. ``test=worst`` runs, with 512 two-word updates in every
+superblock, every width into every width, one row of each width between an
+8-wide tile and a one-column tile, and tiles of every width and of 1, 2, 3,
+4, 5, 8 and 12 rows each into a one-column tile of five rows:
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 50 25 25
 
    * - Boundary
      - Longest superblock
+     - Without the hold
    * - Into a one-column tile, after a tile 7 or 8 wide
-     - 3,612 and 3,614
-   * - Into a one-column tile, after a tile 1 to 6 wide
-     - 2,983 to 2,987
+     - 2,987
+     - 3,615
+   * - Into a one-column tile, after a tile 6 wide
+     - 2,986
+     - 3,348
+   * - Into a one-column tile, after one row that follows an 8-wide tile
+     - 2,987
+     - 3,613
+   * - Into a one-column tile, after a tile 1 to 5 wide of 2 rows or more
+     - 2,987
+     - 2,987
    * - Into a tile 2 to 8 wide
-     - 2,831 at most
+     - 2,831
+     - 2,831
 
-A later start of that superblock would only move the wait ahead of its
-``eN_start``, because the row below the new tile's first row cannot start
-before the previous tile's row on its unit has finished. The block misses
-the 3,200-cycle bound at these boundaries.
+The hold adds 6,632 cycles to the 3,673,435 of the whole run, 0.2%.
 
 Slot flag timing
 ~~~~~~~~~~~~~~~~

@@ -134,3 +134,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/adapt_rate_stale_flags.patch"
 fails = "bench"
+
+# test=worst misses the superblock bound when a one-column row starts unheld
+[[fault]]
+patch = "tests/faults/one_column_start_unheld.patch"
+fails = "bench"
