@@ -315,9 +315,10 @@ in column order within a row, once:
 - for r = 0, the row before it (the previous tile's last row, if any) has
   finished column min(c+1, W'-1), where W' is that tile's width;
 - for (0, 0), no frame-context load is in progress;
-- for a superblock that publishes its column-0 set (W = 1, a row other than
-  the tile's last), the slot of its unit is empty, or the next unit has
-  started the superblock that reads the set in that slot for the last time.
+- for a superblock that publishes its set in a tile's first row or in a
+  one-column tile, while row r+1 has not started, the slot of its unit is
+  empty, or the next unit has started the superblock that reads the set in
+  that slot for the last time.
 
 A row therefore runs at least two columns behind the row above, also across a
 tile boundary, so a new tile never writes an above context that the previous

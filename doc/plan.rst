@@ -406,19 +406,29 @@ previous tile's last rows still read. A tile's first superblock also waits
 for a frame-context load in progress, and a load that has not started waits
 until the queued tile has copied the snapshot.
 
-A superblock that publishes its column-0 set, which only a one-column tile
-does, also waits until slot ``k`` is empty or unit ``k+1`` has started the
-superblock that reads the set in it for the last time. At a boundary into a
-one-column tile, the new tile's first three rows would otherwise start while
-their slots still hold sets that rows of the previous tile read at their last
-two columns, and each publish would wait for the reader to reach its last
-column, up to 3,615 cycles for the superblock. The row below a held row
-cannot start before the previous tile's row on its own unit has finished, and
-that row has released the held row's slot by then, so the hold costs little
-time. The scheduler finds the releasing superblock from the reader's column
-and the slot's tag. It counts the slot as taken from the writer's done until
-the full flag rises, because the set passes two relay stages after the done
-and the tag is stale until then.
+A superblock that publishes its set in a tile's first row or in a
+one-column tile, while the row below has not started, also waits until slot
+``k`` is empty or unit ``k+1`` has started the superblock that reads the set
+in it for the last time. These rows can run ahead of the unit that reads
+them. The first row of a tile
+follows only the previous tile's last row, so after a short tile of one
+column it can run well ahead of an 8-wide row of an earlier tile, and the
+row below it then waits for that row's unit. A one-column tile publishes its
+column-0 sets, and its first three rows would start while their slots still
+hold sets that rows of the previous tile read at their last two columns.
+Without the hold, such a publish waits for its reader, and a superblock took
+up to 5,086 cycles after an 8 x 1 tile and a 1 x 2 tile, and 3,613 cycles
+after an 8-wide tile into a one-column tile. With the hold the wait comes
+before ``eN_start``. The row below a held row mostly waits for its own unit
+about as long, so the hold costs little time (Legal width gives the
+figures). The hold is kept to these rows because on every row it
+would deadlock the ring: in an 8-wide tile each of four rows would wait for
+the next row's start. Once the row below runs, a first row publishes as any
+other row does, so a writer can still wait on a full slot under
+back-pressure (``test=slot_state``). The scheduler finds the releasing superblock from the
+reader's column and the slot's tag. It counts the slot as taken from the
+writer's done until the full flag rises, because the set passes two relay
+stages after the done and the tag is stale until then.
 
 Throughput for each width
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -438,9 +448,12 @@ block's interval between superblocks is therefore
    * - W >= 8
      - T / 4
      - 704 cycles
-   * - W < 8
+   * - 2 <= W < 8
      - 2T / W
      - 1,408 cycles at W = 4
+   * - W = 1
+     - T
+     - 2,816 cycles
 
 With engines that answer at once, T is 2,816 cycles or less, and W = 8 meets
 the block's target of 800 cycles. The bench measures 691 cycles over the
@@ -495,36 +508,43 @@ At W = 8 the rows settle exactly two columns apart, which is the lag that the
 start rule keeps anyway, so no unit waits for its slot inside the tile. The
 legal width is therefore 1 to 8, and the scheduler refuses a wider tile.
 
-A tile boundary into a one-column tile relies on the hold of column-0
-publishes above. ``test=worst`` runs, with 512 two-word updates in every
-superblock, every width into every width, one row of each width between an
-8-wide tile and a one-column tile, and tiles of every width and of 1, 2, 3,
-4, 5, 8 and 12 rows each into a one-column tile of five rows:
+The hold on publishing rows above keeps every superblock of 512 two-word
+updates within the budget at tile boundaries. ``test=worst`` runs such
+superblocks through a chain of 233 tiles, and reads the longest superblock
+in each group (bench build ``LANES`` = 4, the scheduler of release 1.3 for
+the column without the hold):
 
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Boundary
+   * - Tiles in ``test=worst``
      - Longest superblock
      - Without the hold
-   * - Into a one-column tile, after a tile 7 or 8 wide
+   * - Every width into every width, 3 rows each
      - 2,987
-     - 3,615
-   * - Into a one-column tile, after a tile 6 wide
-     - 2,986
-     - 3,348
-   * - Into a one-column tile, after one row that follows an 8-wide tile
+     - 3,606
+   * - One row of each width between 8 x 3 and 1 x 3
      - 2,987
      - 3,613
-   * - Into a one-column tile, after a tile 1 to 5 wide of 2 rows or more
+   * - Every width with 1 to 4 rows, and 8 x 12, each into 1 x 5
      - 2,987
+     - 3,612
+   * - 8 x 1 to 8 x 3, then 1 x 1 or 1 x 2, then 3 x 3 or 8 x 3, and
+       8 x 1, 2 x 1, 8 x 3
      - 2,987
-   * - Into a tile 2 to 8 wide
-     - 2,831
-     - 2,831
+     - 5,086 (8 x 1, 1 x 2, 8 x 3)
+   * - 8 x 1, two tiles of 1 x 1 or 1 x 2, 8 x 3
+     - 2,987
+     - 3,609
+   * - 24 tiles of random size, 1 to 8 wide and 1 to 6 rows
+     - 2,986
+     - 2,987
 
-The hold adds 6,632 cycles to the 3,673,435 of the whole run, 0.2%.
+Superblocks over 2,831 cycles were read only in windows that contain a
+publishing row of a one-column tile. The hold adds 8,888 cycles to the
+3,393,485 of the whole run (0.3%), and the block interval of
+``test=workload`` rises from 691 to 693 cycles.
 
 Slot flag timing
 ~~~~~~~~~~~~~~~~

@@ -24,16 +24,17 @@
    // Decide which units start. A unit without a row takes the next row of the
    // active tile only on its turn.
    always_comb begin
-@@ -89,6 +99,8 @@
+@@ -89,6 +99,9 @@
        logic [2:0] seq;
        logic       previous_done;
        logic       load_clear;
 +      logic       last;
-+      logic       publish_first;
++      logic       publish;
++      logic       below_started;
  
        new_row[k] = ~row_valid[k] & active_valid & (next_seq[1:0] == 2'(k));
  
-@@ -96,6 +108,7 @@
+@@ -96,6 +109,7 @@
        col            = row_valid[k] ? row_col[k] : 4'd0;
        width          = row_valid[k] ? row_width[k] : active_width;
        seq            = row_valid[k] ? row_seq[k] : next_seq;
@@ -41,17 +42,19 @@
  
        // A first row trails the previous tile's last row on unit k-1 by two
        // columns, or by that whole row where it is narrower. Another sequence
-@@ -107,11 +120,22 @@
+@@ -107,11 +121,24 @@
        // keep the first copy behind a load
        load_clear = ~((col == 4'd0) & fctx_loading);
  
-+      // Hold a superblock that publishes its column-0 set until slot k is
-+      // empty or its reader runs the superblock that reads the set there and
-+      // releases it. Otherwise the publish of a one-column row waits about
-+      // 780 cycles for a row of the previous tile to reach its last column,
-+      // which breaks the 3,200-cycle budget.
-+      publish_first = (col == 4'd0) & (width == 4'd1) & ~last;
-+      slot_ready[k] = ~publish_first
++      // Hold a publishing superblock of a tile's first row or of a
++      // one-column tile, while the row below has not started, until slot k
++      // is empty or its reader runs the superblock that reads the set there
++      // and releases it. The row below may wait for a unit that still holds
++      // a row of an earlier tile, and the publish would then wait past the
++      // 3,200-cycle budget. A hold on every row would deadlock the ring.
++      publish       = ~last & ((col != 4'd0) | (width == 4'd1));
++      below_started = row_valid[(k + 1) % 4] & (row_seq[(k + 1) % 4] == seq + 3'd1);
++      slot_ready[k] = ~(publish & (start_first[k] | (width == 4'd1)) & ~below_started)
 +                    | (~slot_filling[k] & ~slot_full[k])
 +                    | (~slot_filling[k] & running[(k + 1) % 4] & unit_release[(k + 1) % 4] & reader_on_tag[(k + 1) % 4]);
 +
@@ -64,7 +67,7 @@
                    & (start_first[k] ? previous_done & load_clear : slot_full[(k + 3) % 4]);
  
        // expect set (r-1, min(c+1, W-1))
-@@ -204,6 +228,16 @@
+@@ -204,6 +231,16 @@
      end
    end
  
