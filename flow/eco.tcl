@@ -91,63 +91,6 @@ foreach net [$block getNets] {
 # with a floating-point exception in legalCellPos.
 check_placement
 
-# Split the long clock nets to raised gates
-# Raising the gates two levels leaves some trunk nets with a dozen gates spread
-# over 130 um. In the first routed database of release 1.4, one such net gave
-# its gates their clock 72 to 92 ps after its buffer, with 220 to 280 ps edges,
-# and u_unit1's front-end flops behind them set the core insertion at 366.2 ps
-# at SS (cap 350). The gates more than 60 um from the driver of a net with a
-# gate edge over 150 ps at SS move onto a BUFx16f at their centre, which cuts
-# the wire that each edge has to charge.
-set split_buffer BUFx16f_ASAP7_75t_L
-set splits 0
-set split_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver ""
-  set gates {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      lappend gates [$iterm getInst]
-    }
-  }
-  if {$driver eq "" || [llength $gates] < 2} continue
-  set slow 0
-  foreach gate $gates {
-    if {[get_property [get_pins [$gate getName]/CLK] slew_max] > 150} { set slow 1 }
-  }
-  if {!$slow} continue
-  lassign [$driver getLocation] driver_x driver_y
-  set far {}
-  set sum_x 0
-  set sum_y 0
-  foreach gate $gates {
-    lassign [$gate getLocation] x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) <= 60000} continue
-    lappend far [get_pins [$gate getName]/CLK]
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  if {[llength $far] < 2} continue
-  set centre [list [expr {$sum_x / [llength $far] / 1000.0}] [expr {$sum_y / [llength $far] / 1000.0}]]
-  lappend split_nets [list [$net getName] $far $centre]
-}
-
-# Insert only after the search, which each insertion invalidates
-foreach split $split_nets {
-  lassign $split name far centre
-  incr splits
-  insert_buffer -buffer_cell $split_buffer -load_pins $far -location $centre \
-    -buffer_name eco_clock_split_$splits -net_name eco_clock_split_net_$splits
-  # The names given are prefixes, so find the new net from a gate
-  set gate [$block findInst [file dirname [get_full_name [lindex $far 0]]]]
-  [[$gate findITerm CLK] getNet] setSigType CLOCK
-  puts [format "eco: %s split, %d gates onto a buffer at (%.1f, %.1f)" $name [llength $far] {*}$centre]
-}
-puts "eco: $splits clock nets split"
-
 # Hold each RAM within the skew limit on the extracted tree
 # The tree stage pads the RAMs on placement estimates, which put u_unit1's RAM
 # 33 ps later than it routed, so that RAM came out 93.2 ps ahead of the latest
