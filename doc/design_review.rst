@@ -32,11 +32,11 @@ First review
      - Column-0 sets (W >= 2) and last-row sets are never published.
      - slot model; bench ``test=worst`` held to 3,200 cycles, every width
        into every width
-     - open: inside a tile and at most boundaries the longest superblock
-       takes 2,987 cycles, but a one-column tile publishes its column-0 set,
-       and after a tile 7 or 8 wide its first superblock waits for its slot
-       and takes up to 3,614 cycles (plan, Legal width). Listed in
-       ``signoff/pending``.
+     - passed in the bench on main: publishing rows of a tile's first row
+       and of one-column tiles are held before their start until their slot
+       frees (rows M and N below), and ``test=worst`` reads 2,987 cycles at
+       most over 233 tiles (plan, Legal width). No layout of the change is
+       signed off yet (README).
    * - 2
      - With W = 12 the one-slot ring deadlocks: unit 0 cannot publish (0,11)
        and row 4 never starts.
@@ -399,3 +399,110 @@ for it.
        1.1's part 10,881 s, the ECO's about 6,420 s (edit 342 s, route
        1,179 s, sign-off command 2,546 s). Memory in use peaked at 21.6 GB,
        and each route at 14.0 GB or less. The README gives the range.
+
+Review of release 1.4
+---------------------
+
+The hold of publishing rows (doc/plan.rst, Slot protocol and scheduling) was
+reviewed against the requirements and the plan by working tile sequences
+through the start rules step by step. Row N came from that review, and the
+slot model was then extended to tiles of mixed widths, which found row R.
+Bench figures are from ``test=worst`` on the patched copy (``LANES`` = 4),
+with release 1.3's scheduler for the figures without the hold. The change has
+no signed-off layout yet, so no row is closed by a release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 26 18 8
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - M
+     - After an 8-wide tile, a one-column tile's first three rows start while
+       their slots still hold sets that rows of the 8-wide tile read at
+       their last two columns, and each column-0 publish waits for its
+       reader: up to 3,613 cycles.
+     - serious
+     - A publishing superblock of a one-column tile waits before its start
+       until its slot is empty or the reader runs the superblock that
+       releases it.
+     - ``test=worst``: every width with 1 to 4 rows and 8 x 12 into 1 x 5,
+       one row of each width between 8 x 3 and 1 x 3; the planted fault
+       ``one_column_start_unheld``
+     - passed: 2,987 cycles, against 3,613 without the hold
+   * - N
+     - After 8 x 1 and 1 x 2, the first row of a 3 x 2 tile follows only the
+       one-column row before it, so it runs three columns ahead of the row
+       below, which waits for the unit that still holds the 8-wide row.
+       (0, 2) waits for its slot and takes about 5,400 cycles.
+     - serious
+     - The hold also covers the publishing superblocks of a tile's first row
+       while the row below has not started. A hold on every row was
+       rejected, because it deadlocks the ring (each of four rows waits for
+       the next row's start).
+     - ``test=worst``: 8 x 1 to 8 x 3, then 1 x 1 or 1 x 2, then 3 x 3 or
+       8 x 3, and two one-column tiles between 8-wide tiles; 24 tiles of
+       random size
+     - passed: 2,987 cycles, against 5,086 without the hold
+   * - O
+     - The stated reason why the hold costs little is wrong. With an
+       8 x 12 tile into 1 x 5, the rows below held rows start about a
+       superblock later than their unit allows, yet the tile ends only
+       about 260 cycles later.
+     - minor
+     - The plan now gives the cause as the wait for the row's own unit, and
+       the measured cost.
+     - Length of ``test=worst`` and ``test=workload``'s interval
+     - passed: 3,402,373 cycles against 3,393,485, and 693 cycles against
+       691
+   * - P
+     - The throughput table gives 2T / W for every W below 8, which is 2T at
+       W = 1, but one-column rows run one after another, so the interval is
+       T.
+     - minor
+     - A row for W = 1 gives T.
+     - None: no bench run measures the interval of one-column tiles
+     - open: not measured
+   * - Q
+     - The interface specification states the hold by slot state, so no
+       port event bounds a held ``eN_start`` and a testbench cannot check
+       the rule directly.
+     - minor
+     - None. The other start conditions are slot states too. The bench
+       checks the bound that the hold serves.
+     - ``test=worst`` and the planted fault ``one_column_start_unheld``,
+       which fails it
+     - open: no port bound is given
+   * - R
+     - Found by the slot model with mixed widths, in every release: 8 x 1
+       (row 0), 1 x 1 (row 1), then 8 x 2 (rows 2 and 3). Row 2 may start
+       once row 1 has ended, writes the above context of column 2 at the end
+       of (2, 2), and row 0 then ends (0, 2) and overwrites it, so (3, 1)
+       reads row 0's context. The same happens with two rows in either of
+       the first two tiles. A new tile's first row follows only the previous
+       tile's last row, so a short one-column tile lets it pass an earlier
+       tile's row.
+     - serious
+     - Not fixed in release 1.4. A first row would have to trail every row
+       of an earlier tile that is still running, not only the row before
+       it.
+     - ``make model``: ``slot_ring_tile_gap``, three tiles of 8 or 1 columns
+     - open: ``slot_ring_tile_gap`` fails, listed in the README
+   * - S
+     - The slot model ran one width for every tile of a run, so no boundary
+       between two widths was checked, and it had no hold.
+     - serious
+     - Each tile of the model now takes its own width, and the model holds
+       publishes as the RTL does.
+     - ``make model``: ``slot_ring_mixed`` (two tiles of any width 1 to 8),
+       ``slot_ring_narrow`` (four tiles 1 or 2 wide), ``slot_ring_hold_off``
+       (must fail without the hold)
+     - passed: 816,827 and 74,943 states, and the hold-off run publishes
+       into a full slot. The model with its three above-context checks
+       removed, run by hand outside ``make model``, found no deadlock and no
+       slot or row-order fault in three tiles of any width 1 to 8
+       (14,487,649 states) or four tiles of 8 or 1 columns (3,267,303)

@@ -107,7 +107,8 @@ Every hold slack at the ports is positive; the smallest is +9.8 ps at
 
 The block is not signed off in release 1.3: a superblock after a tile
 boundary into a one-column tile can take 3,614 cycles against the bound of
-3,200 (doc/interface.rst, Throughput).
+3,200. The scheduler change on main that meets the bound has no signed-off
+layout yet, so the hand-off set stays release 1.3's.
 
 Release 1.2 (commit c460ff5) changed the register map only: ``ID`` reads
 version 2, and ``STATE`` bits 12:9 carry ``SLOT_FULL``. It was an ECO on

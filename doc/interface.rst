@@ -322,7 +322,10 @@ in column order within a row, once:
 
 A row therefore runs at least two columns behind the row above, also across a
 tile boundary, so a new tile never writes an above context that the previous
-tile's last rows still read.
+tile's last rows still read. The rule does not reach further back. After a
+one-column tile of one or two rows, the next tile's first row can pass a row
+of the tile before it and write an above context that this row still reads
+(for example 8 x 1, 1 x 1, then 8 x 2). The block does not prevent this.
 
 The legal width is 1 to 8 and the legal height 1 to 255. A ``TILE`` write
 with W = 0, W > 8 or H = 0 is refused: it sets ``STATUS.TILE_ERR`` and starts

@@ -402,7 +402,12 @@ assertion rather than waiting on it. For r = 0 it waits until the previous row
 (the last row of the previous tile) has finished column min(c+1, W'-1). The
 same rule thus keeps every row two columns behind the row above, across tile
 boundaries too, and a new tile never overwrites above context that the
-previous tile's last rows still read. A tile's first superblock also waits
+previous tile's last rows still read. It does not order a first row against the
+tiles before the previous one. After a one-column tile of one or two rows,
+the next tile's first row can pass a row of the tile before it and overwrite
+above context that this row still reads, which the first protocol model finds
+(Legal width). A first row would have to trail
+every older row still running to prevent it. A tile's first superblock also waits
 for a frame-context load in progress, and a load that has not started waits
 until the queued tile has copied the snapshot.
 
@@ -456,7 +461,7 @@ block's interval between superblocks is therefore
      - 2,816 cycles
 
 With engines that answer at once, T is 2,816 cycles or less, and W = 8 meets
-the block's target of 800 cycles. The bench measures 691 cycles over the
+the block's target of 800 cycles. The bench measures 693 cycles over the
 middle of ``test=workload``, whose tiles are 8 wide with 512 two-word updates
 in every superblock. At W = 7 the interval is 2T / 7, 805 cycles
 for 512 two-word updates in every superblock, so narrower tiles meet the
@@ -472,9 +477,15 @@ ahead of its reader, so the ring holds about twelve columns of lead. At
 W = 12, unit 3 stops after (3, 2), unit 2 after (2, 5), unit 1 after (1, 8),
 and unit 0 cannot publish (0, 11), so row 4 never starts. The first protocol
 model (``make model``) confirms the deadlock-free limit. It runs every width
-from 1 to 12 with back-to-back tiles of 1 to 5 rows. Widths 1 to 11 pass. At
+from 1 to 12 with four back-to-back tiles of 1 to 5 rows. Widths 1 to 11 pass. At
 12 it finds exactly the deadlock above, which needs a tile of at least five
-rows, because a tile's last row never publishes. The model also shows that
+rows, because a tile's last row never publishes. Further runs give each tile
+its own width, with the publish hold below. Two tiles of any width from 1 to
+8 pass (816,827 states), and so do four tiles of 1 or 2 columns. Three tiles
+of 8 or 1 columns fail (``slot_ring_tile_gap``): after 8 x 1 and 1 x 1, the
+first row of an 8 x 2 tile writes the above context of column 2 before the
+8 x 1 row has ended (0, 2), which then overwrites it. The run with the hold
+turned off publishes into a full slot, as it must. The model also shows that
 the full flag alone orders the slot reads, so the column tag serves as a
 check in the RTL rather than as a start condition.
 

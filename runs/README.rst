@@ -308,6 +308,27 @@ router's overflow on later rows.
      - 0
      - 0 from the router, no deck marker beyond a stock block's
      - 9,395 um2
+   * - Release 1.4, second attempt at a4296fd (`signoff_release_1_4.rst`_)
+     - detailed route, 0 violations; repair after routing stopped on
+       STA-0125; core insertion 366.2 ps over its cap
+     - +23.4 ps on extracted wires, before repair
+     - not read apart
+     - 0
+     - -2.4 ps at FF with the flow's RAM margin, before repair
+     - not kept
+     - 0 from the router
+     - not read
+   * - Split of slow trunk nets, on a copy of that routed database
+       (`signoff_release_1_4.rst`_)
+     - repair after routing; core insertion 363.4 ps and skew 110.7 ps
+       over their caps
+     - +14.3 ps, flow's view after the route
+     - not read apart
+     - 0
+     - -5.5 ps at FF with the flow's RAM margin
+     - not read
+     - 0 from the router
+     - not read
 
 From the clock-tree rows on, clocks are propagated through the built tree, repair
 works at SS and FF in one session, and the hold column gives the worse of the two
@@ -408,6 +429,8 @@ Records
 - `signoff_release_1_1.rst`_
 - `signoff_release_1_2.rst`_
 - `signoff_release_1_3.rst`_
+- `tile_boundary_hold.rst`_
+- `signoff_release_1_4.rst`_
 
 .. _pdn_stacked_vias.rst: pdn_stacked_vias.rst
 .. _scan_enable_timing.rst: scan_enable_timing.rst
@@ -433,5 +456,7 @@ Records
 .. _signoff_release_1_1.rst: signoff_release_1_1.rst
 .. _signoff_release_1_2.rst: signoff_release_1_2.rst
 .. _signoff_release_1_3.rst: signoff_release_1_3.rst
+.. _signoff_release_1_4.rst: signoff_release_1_4.rst
+.. _tile_boundary_hold.rst: tile_boundary_hold.rst
 .. _route_repeat.rst: route_repeat.rst
 .. _eco_slot_full.rst: eco_slot_full.rst

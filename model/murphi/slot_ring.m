@@ -1,27 +1,43 @@
 -- Slot ring and row scheduler
 
 -- Run bounds
--- A run is up to four back-to-back tiles of one to five rows. Steps are
--- whole superblocks without set data, so cycle timing, averaging, the
--- snapshot load, the column-0 tag, resets and the width check are left out.
--- make model rewrites the WIDTH line for each width from 1 to 12.
+-- A run is up to TILES back-to-back tiles of one to five rows. A tile is 1 to
+-- NARROW or exactly WIDTH columns wide, chosen with its height, and make model
+-- sets these constants and the hold for each run. Steps are whole superblocks
+-- without set data, so cycle timing, averaging, the snapshot load, the
+-- column-0 tag, resets and the width check are left out. A reader takes and
+-- releases its set at its start, without the time up to its fetch, so a held
+-- publish waits only for an empty slot. Above context is read when a
+-- superblock starts and written when it ends, and every tile covers the same
+-- columns from column 0.
 const
-  WIDTH : 11;
+  WIDTH : 8;
+  NARROW : 1;
   TILES : 4;
   MAX_HEIGHT : 5;
   UNITS : 4;
   ROWS : TILES * MAX_HEIGHT;
 
+  -- Hold of publishes that can run ahead of their reader
+  -- True in the RTL. make model turns it off and checks that such a run
+  -- publishes into a full slot.
+  HOLD_PUBLISH : true;
+
 type
   unit_id : 0..UNITS-1;
   column : 0..WIDTH-1;
+  width_range : 1..WIDTH;
   global_row : 0..ROWS-1;
+  tile_id : 0..TILES-1;
   phase : enum { IDLE, WAITING, RUNNING, ENDED };
 
   -- Row context unit
+  -- The tile number is checker state only.
   unit_state : record
     step : phase;
     row : global_row;
+    tile : tile_id;
+    width : width_range;
     first : boolean;
     last : boolean;
     col : column;
@@ -47,21 +63,22 @@ var
   -- Row hand-out
   next_row : 0..ROWS;
   tile_rows : 0..MAX_HEIGHT-1;
+  tile_width : width_range;
   tiles_left : 0..TILES;
 
 -- Column of the set above
-function source(c : column) : column;
+function source(c : column; w : width_range) : column;
 begin
-  if c + 1 < WIDTH then
+  if c + 1 < w then
     return c + 1;
   endif;
-  return WIDTH - 1;
+  return w - 1;
 end;
 
 -- Reads of one published set
-function expected_reads(c : column) : 1..2;
+function expected_reads(c : column; w : width_range) : 1..2;
 begin
-  if WIDTH >= 2 & c = WIDTH - 1 then
+  if w >= 2 & c = w - 1 then
     return 2;
   endif;
   return 1;
@@ -93,23 +110,37 @@ begin
   return ended(u) > c;
 end;
 
+-- Test whether the row before has ended the column that u needs
+-- Take the column from the width of the row before, which differs from the
+-- width of u where that row is the previous tile's last row.
+function above_passed(u : unit_id) : boolean;
+var
+  left : unit_id;
+begin
+  left := left_of(u);
+  if units[left].step = IDLE then
+    return true;
+  endif;
+  return row_passed(left, units[u].row - 1,
+    source(units[u].col, units[left].width));
+end;
+
 -- Start rule of the row scheduler
 -- A first row waits on the row before it, which is the last row of the
 -- previous tile and publishes nothing.
 function may_start(u : unit_id) : boolean;
 var
   left : unit_id;
-  need : column;
 begin
   left := left_of(u);
-  need := source(units[u].col);
   if !units[u].first then
-    return slots[left].full & slots[left].col = need;
+    return slots[left].full &
+      slots[left].col = source(units[u].col, units[u].width);
   endif;
   if units[u].row = 0 then
     return true;
   endif;
-  return row_passed(left, units[u].row - 1, need);
+  return above_passed(u);
 end;
 
 -- Test whether a finished superblock is published
@@ -118,13 +149,56 @@ begin
   if units[u].last then
     return false;
   endif;
-  return !(units[u].col = 0 & WIDTH >= 2);
+  return !(units[u].col = 0 & units[u].width >= 2);
+end;
+
+-- Test whether the row below u has started its first superblock
+function below_started(u : unit_id) : boolean;
+var
+  v : unit_id;
+begin
+  v := (u + 1) % UNITS;
+  if units[v].step = IDLE then
+    return false;
+  endif;
+  if units[v].row != units[u].row + 1 then
+    return false;
+  endif;
+  return !(units[v].step = WAITING & units[v].col = 0);
+end;
+
+-- Hold a publish of a first row or a one-column row until its slot is empty
+-- The hold ends once the row below runs, as in the RTL.
+function slot_ready(u : unit_id) : boolean;
+begin
+  if !HOLD_PUBLISH | !publishes(u) then
+    return true;
+  endif;
+  if !units[u].first & units[u].width != 1 then
+    return true;
+  endif;
+  if below_started(u) then
+    return true;
+  endif;
+  return !slots[u].full;
+end;
+
+-- Test whether row v of an earlier tile than u still reads column c
+function still_reads(v : unit_id; u : unit_id; c : column) : boolean;
+begin
+  if units[v].step = IDLE | units[v].tile >= units[u].tile then
+    return false;
+  endif;
+  if units[v].first | c >= units[v].width then
+    return false;
+  endif;
+  return units[v].col < c | (units[v].col = c & units[v].step = WAITING);
 end;
 
 -- Move to the next column or drop the row
 procedure advance(u : unit_id);
 begin
-  if units[u].col = WIDTH - 1 then
+  if units[u].col = units[u].width - 1 then
     undefine units[u];
     units[u].step := IDLE;
   else
@@ -144,6 +218,7 @@ begin
   undefine above;
   next_row := 0;
   tile_rows := 0;
+  undefine tile_width;
   tiles_left := TILES;
 end;
 
@@ -155,40 +230,58 @@ ruleset u : unit_id do
   ==>
   begin
     units[u].row := next_row;
+    units[u].tile := TILES - 1 - tiles_left;
+    units[u].width := tile_width;
     units[u].first := false;
     units[u].last := tile_rows = 1;
     units[u].col := 0;
     units[u].step := WAITING;
     tile_rows := tile_rows - 1;
+    if tile_rows = 0 then
+      undefine tile_width;
+    endif;
     next_row := next_row + 1;
   end;
 
-  ruleset height : 1..MAX_HEIGHT do
+  ruleset height : 1..MAX_HEIGHT; width : width_range do
     rule "first row of tile"
       units[u].step = IDLE & tile_rows = 0 & tiles_left > 0 &
-      next_row % UNITS = u
+      next_row % UNITS = u & (width <= NARROW | width = WIDTH)
     ==>
     begin
       units[u].row := next_row;
+      units[u].tile := TILES - tiles_left;
+      units[u].width := width;
       units[u].first := true;
       units[u].last := height = 1;
       units[u].col := 0;
       units[u].step := WAITING;
       tile_rows := height - 1;
+      if height > 1 then
+        tile_width := width;
+      endif;
       tiles_left := tiles_left - 1;
       next_row := next_row + 1;
     end;
   endruleset;
 
   rule "start superblock"
-    units[u].step = WAITING & may_start(u)
+    units[u].step = WAITING & may_start(u) & slot_ready(u)
   ==>
   var
     g : global_row;
     c : column;
+    w : width_range;
   begin
     g := units[u].row;
     c := units[u].col;
+    w := units[u].width;
+
+    -- Check row order
+    if g > 0 then
+      assert above_passed(u)
+        "superblock less than two columns behind the row above";
+    endif;
 
     -- Read and release the set above
     -- The slot stays full after column W-2, because column W-1 reads the
@@ -197,8 +290,8 @@ ruleset u : unit_id do
       if !units[u].first then
         assert feed.row = g - 1 "set read from the wrong row";
         feed.reads := feed.reads + 1;
-        if c + 2 != WIDTH then
-          assert feed.reads = expected_reads(feed.col)
+        if c + 2 != w then
+          assert feed.reads = expected_reads(feed.col, w)
             "set released while a reader still needs it";
           undefine feed;
           feed.full := false;
@@ -207,10 +300,11 @@ ruleset u : unit_id do
     endalias;
 
     -- Check the above context
-    if g > 0 then
+    -- A tile's first row reads none.
+    if !units[u].first then
       assert !isundefined(above[c]) & above[c] = g - 1
         "above context of own column is not from the row above";
-      assert !isundefined(above[source(c)]) & above[source(c)] = g - 1
+      assert !isundefined(above[source(c, w)]) & above[source(c, w)] = g - 1
         "above context of next column is not from the row above";
     endif;
 
@@ -226,12 +320,21 @@ ruleset u : unit_id do
   begin
     g := units[u].row;
     c := units[u].col;
+
+    -- Check the writes across tiles
+    assert forall v : unit_id do !still_reads(v, u, c) endforall
+      "above context written while an earlier tile still reads it";
     above[c] := g;
 
-    -- Check row order
-    if c = WIDTH - 1 & g > 0 then
-      assert row_passed(left_of(u), g - 1, WIDTH - 1)
+    -- Check the row end inside a tile
+    if c = units[u].width - 1 & !units[u].first then
+      assert row_passed(left_of(u), g - 1, units[u].width - 1)
         "row ended before the row above";
+    endif;
+
+    -- Check the column-0 publish
+    if publishes(u) & c = 0 then
+      assert !slots[u].full "publish of a column-0 set waits for its slot";
     endif;
 
     if publishes(u) then

@@ -21,6 +21,12 @@ listed in `signoff/pending`). Releases 1.0 to 1.2 passed sign-off, but their
 worst-case run never crossed a tile boundary, and their scheduler is the same,
 so they miss the bound there too.
 
+Main holds the fix for that miss, which is not yet a release: the row
+scheduler holds a publishing row that could run ahead of its reader, and the
+bench reads 2,987 cycles at most at every boundary it tries. Its layout
+misses the core clock insertion cap so far (366.2 ps at SS against 350), so
+it has no sign-off (see After release 1.3).
+
 ## Releases
 
 | Release | Commit | Status | How to build |
@@ -50,7 +56,7 @@ a release, because the bench runs from fixed seeds.
 
 | Target | Limit | Release 1.3 | Release 1.2 | Release 1.1 |
 |---|---|---|---|---|
-| Superblock of 512 updates (bench `test=worst`) | 3,200 cycles | **3,614, missed** at a boundary from a tile 8 wide into a one-column tile; 2,987 at every other boundary and 2,831 inside a tile | 2,831, one 8 x 5 tile only | 2,831, the same run |
+| Superblock of 512 updates (bench `test=worst`) | 3,200 cycles | **3,614, missed** at a boundary from a tile 8 wide into a one-column tile; 2,987 at every other boundary and 2,831 inside a tile (main, not laid out: 2,987 over 233 tiles) | 2,831, one 8 x 5 tile only | 2,831, the same run |
 | Block interval, steady state, tiles 8 wide (bench `test=workload`) | 800 cycles | 691, with 512 two-word updates in every superblock | 352, with 120 to 360 updates a superblock | 352 |
 | Setup, both modes, SS, TT and FF, routed | 0 ps | +13.0 ps (func, SS, `u_unit2` `bypass` to `pending_data`) | +23.5 ps (func, SS) | +23.1 ps (func, SS) |
 | Hold, both modes, SS, TT and FF, routed | 0 ps | +8.1 ps (func and shift, FF, `pub_data` to `u_slot2` `relay_data`) | +3.1 ps (func, FF, input port `e0_actx_wr_data[69]`) | +9.9 ps (func and shift, FF) |
@@ -88,6 +94,54 @@ and the IR drop are estimates. The block is 37% over the planned
 `LANES` at its minimum of 4 (doc/plan.rst, Size and LANES). The synthesized
 netlist holds 54,684 cells, and sign-off's size check allows 1.5 times the
 planned 50,000 there.
+
+## After release 1.3
+
+Main changes the row scheduler after release 1.3, as patches applied by
+`make eco-copy` like the others:
+
+- `eco/one_column_rtl.patch`: a superblock that publishes its set in a
+  tile's first row or in a one-column tile, while the row below has not
+  started, starts only once its slot is empty or the slot's reader runs the
+  superblock that releases it (doc/plan.rst, Slot protocol and scheduling;
+  doc/interface.rst, Tiles and the row scheduler). Without it a one-column
+  tile's first three rows waited for their slots after a tile 6 to 8 wide,
+  and a tile's first row after a short one-column tile ran ahead of its
+  reader, up to 5,086 cycles in the bench. The hold keeps the slots' column
+  tags, 68 flops more.
+- `eco/one_column_tb.patch`: `test=worst` runs 233 tiles, among them every
+  width with 1 to 4 rows and 8 x 12 into a 1 x 5 tile, short one-column
+  tiles between 8-wide tiles, and 24 tiles of random size, and it fails
+  above 3,200 cycles. On the patched RTL every group reads 2,987 or less, and
+  `test=workload` reads 693 cycles (runs/tile_boundary_hold.rst). The planted
+  fault `tests/faults/one_column_start_unheld.patch` removes the hold and
+  fails the bench. Sign-off's `lock`, `design`, `bench`, `coverage` and
+  `mutants` checks passed on the patched copy (coverage 3 of 3, mutants 2
+  of 2 items with the same two survivors), as did the unit checks and the
+  four-state run.
+- `signoff/pending` no longer lists the superblock goal.
+- The first protocol model gives each tile its own width and holds
+  publishes as the RTL does (`make model`, doc/plan.rst, Legal width).
+- The specification no longer says that `ctrl_phase` is high throughout
+  reset, and Registers cites Context readback by its title.
+
+Open on main:
+
+- No layout of the change is signed off (runs/signoff_release_1_4.rst). In
+  the second attempt the clock tree missed the core insertion cap, 366.2 ps
+  at SS at `u_unit1/pending_data[7]`, behind gates that the tree stage raised
+  onto a trunk net 134 um wide. A split of such nets after routing made it
+  worse (363.4 ps and 110.7 ps of skew) and was taken out. The fix belongs in
+  the tree stage. The miss stands in `signoff/pending` under `check-clocks`.
+- `make model` fails on `slot_ring_tile_gap`, a fault of every release: after
+  a one-column tile of one or two rows, the next tile's first row follows
+  only that tile's last row, so it can pass a row of the tile before and
+  overwrite above context that the row still reads (doc/design_review.rst,
+  row R). It stands in `signoff/pending` under `model`.
+- No bench run measures the interval of one-column tiles, and the hold has no
+  port-level bound that a testbench could check (doc/design_review.rst,
+  rows P and Q).
+- Every other item open for release 1.3 below stays open.
 
 ## Release 1.3
 
