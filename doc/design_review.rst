@@ -503,6 +503,6 @@ no signed-off layout yet, so no row is closed by a release run.
        (must fail without the hold)
      - passed: 816,827 and 74,943 states, and the hold-off run publishes
        into a full slot. The model with its three above-context checks
-       removed, run by hand outside ``make model``, found no deadlock and no
+       removed, run outside ``make model``, found no deadlock and no
        slot or row-order fault in three tiles of any width 1 to 8
        (14,487,649 states) or four tiles of 8 or 1 columns (3,267,303)

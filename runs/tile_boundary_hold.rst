@@ -40,7 +40,7 @@ set. With both fixes every group read 2,987 or less.
 Short one-column tiles between wide tiles
 -----------------------------------------
 
-Working the start rules through by hand gave a second case: a tile's first
+Working the start rules through step by step gave a second case: a tile's first
 row follows only the previous tile's last row, so after a short one-column
 tile it can run ahead of an 8-wide row of the tile before. The bench
 confirmed it, with tiles 8 x 1 to 8 x 3, then 1 x 1 or 1 x 2, then a tile of
