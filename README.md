@@ -17,7 +17,7 @@ sources. One uninterrupted `make signoff` in a fresh clone at commit
 2c5e304 ended in `SIGNOFF OPEN`: 28 checks passed, the superblock goal stayed open, and the own checks passed 13 of 13, in 5,164 s (runs/signoff_release_1_3.rst). The block is
 **not signed off** in release 1.3, because the superblock bound of 3,200
 cycles is missed at a tile boundary into a one-column tile (3,614 cycles,
-listed in `signoff/pending`). Releases 1.0 to 1.2 passed sign-off, but their
+listed in `signoff/pending` at that commit). Releases 1.0 to 1.2 passed sign-off, but their
 worst-case run never crossed a tile boundary, and their scheduler is the same,
 so they miss the bound there too.
 
