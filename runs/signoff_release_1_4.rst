@@ -76,6 +76,26 @@ release attempt at a00d2b2, with the split, had started at 18:10 UTC and was
 stopped at 18:30 for this result. The step was taken out again (commit
 e69702e).
 
+A split at the tree stage
+-------------------------
+
+The same split was then tried in the tree stage, after the gates are raised
+and before the branches are padded, on a clone with a changed
+``flow/cts.tcl`` and the placement of the attempt below, on 6 threads. It
+split four trunk nets (7, 8, 13 and 3 gates), and the tree stage read the
+latest register at 383.4 ps on placement wires. After detailed routing (0
+violations) and extraction, ``scripts/check_clocks.tcl`` read, before any
+repair after routing:
+
+.. code-block:: text
+
+   clocks: SS core_clk 9878 registers from 273.1 to 360.3 ps, RAMs apart
+   clocks: SS core_clk 9888 sinks, insertion 360.3 ps (limit 350) at e3_actx_rdata[126]$_DFFE_PP_/CLK, earliest 260.5 ps at u_unit0/u_work_ram/u_macro/clk, skew 99.8 ps (limit 80) FAIL
+
+The west gates were no longer late, but the east branch of
+``e3_actx_rdata`` still set the insertion at 10.3 ps over the cap. The
+change is not committed. The next attempt must also shorten that branch.
+
 Third attempt, at e69702e
 -------------------------
 
@@ -83,7 +103,19 @@ It started at 18:31 UTC with the upsizing fix and without the split, to
 give the sign-off figures of the new scheduler on a complete layout, with
 the clock cap expected to fail as in the second attempt.
 
-It was still running when this record was written.
+Its repair after routing ran through this time, with the same tree as the
+second attempt:
+
+.. code-block:: text
+
+   eco: RAM round 0, latest register 365.3 ps, earliest RAM 250.8 ps at SS, 9 RAM clock pads added
+   eco: RAM round 2, latest register 365.3 ps, earliest RAM 296.1 ps at SS, 0 RAM clock pads added
+   eco: 5 drivers upsized for slew
+   eco: rerouted: SS worst setup 24.0 ps, hold 11.6 ps, shift-mode hold 17.9 ps (ctx_rdata[82]$_SDFFE_PP0P_/SI)
+   eco: rerouted: FF worst setup 282.3 ps, hold 1.4 ps, shift-mode hold 1.4 ps (u_slot1/u_slot_ram/u_macro/wd_in[41])
+
+The flow's FF hold carries its RAM margin of 28 ps. The run was writing the
+hand-off set when this record was written, and its sign-off had not started.
 
 What is open
 ------------
