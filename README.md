@@ -131,8 +131,10 @@ Open on main:
   the second attempt the clock tree missed the core insertion cap, 366.2 ps
   at SS at `u_unit1/pending_data[7]`, behind gates that the tree stage raised
   onto a trunk net 134 um wide. A split of such nets after routing made it
-  worse (363.4 ps and 110.7 ps of skew) and was taken out. The fix belongs in
-  the tree stage. The miss stands in `signoff/pending` under `check-clocks`.
+  worse (363.4 ps and 110.7 ps of skew) and was taken out. The same split in
+  the tree stage, tried outside the flow, left an east branch at 360.3 ps, so
+  the tree stage needs more than that. The miss stands in `signoff/pending`
+  under `check-clocks`.
 - `make model` fails on `slot_ring_tile_gap`, a fault of every release: after
   a one-column tile of one or two rows, the next tile's first row follows
   only that tile's last row, so it can pass a row of the tile before and
