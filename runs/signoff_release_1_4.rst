@@ -114,8 +114,24 @@ second attempt:
    eco: rerouted: SS worst setup 24.0 ps, hold 11.6 ps, shift-mode hold 17.9 ps (ctx_rdata[82]$_SDFFE_PP0P_/SI)
    eco: rerouted: FF worst setup 282.3 ps, hold 1.4 ps, shift-mode hold 1.4 ps (u_slot1/u_slot_ram/u_macro/wd_in[41])
 
-The flow's FF hold carries its RAM margin of 28 ps. The run was writing the
-hand-off set when this record was written, and its sign-off had not started.
+The flow's FF hold carries its RAM margin of 28 ps. The sign-off command
+was still running when this record was written. Of its first 21 checks, 19
+had passed (``slack`` 36 of 36, ``lvs``, ``equiv``, ``bench``, ``coverage``
+among them) and two had failed:
+
+.. code-block:: text
+
+   FAIL  electrical   9 of 13 items passed, 409 s
+           fail slew/func/TT: 19 pins over; worst _85997_/B 0.3285 ns (at most 0.32), _85989_/B 0.3283 ns (at most 0.32)
+           fail slew/func/FF: 23 pins over; worst _85997_/B 0.3507 ns (at most 0.32), _85989_/B 0.3505 ns (at most 0.32)
+   FAIL  clocks       11 of 13 items passed, 940 s
+           fail slew/func/TT: 85.393 ps (at most 60), u_actx/write_addr[0]$_DFFE_PP_/CLK; 11 of 10003 pins over
+
+The same pins fail in mode ``shift``. The slew upsizing in the repair after
+routing reads one corner, so these nets pass at SS and fail at TT and FF. The
+clock-pin slew at TT is new in this layout. Neither was traced further, and
+``make check-clocks`` had not run, so the insertion figure of this attempt is
+the repair stage's 365.3 ps.
 
 What is open
 ------------
