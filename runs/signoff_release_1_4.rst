@@ -127,9 +127,9 @@ among them) and two had failed:
    FAIL  clocks       11 of 13 items passed, 940 s
            fail slew/func/TT: 85.393 ps (at most 60), u_actx/write_addr[0]$_DFFE_PP_/CLK; 11 of 10003 pins over
 
-The same pins fail in mode ``shift``. The slew upsizing in the repair after
-routing reads one corner, so these nets pass at SS and fail at TT and FF. The
-clock-pin slew at TT is new in this layout. Neither was traced further, and
+The same pins fail in mode ``shift``. The repair after routing upsized 5
+drivers for slew and left these pins over the limit, and the clock-pin slew
+at TT is new in this layout. Neither cause was traced, and
 ``make check-clocks`` had not run, so the insertion figure of this attempt is
 the repair stage's 365.3 ps.
 

@@ -135,8 +135,7 @@ Open on main:
   the tree stage, tried outside the flow, left an east branch at 360.3 ps, so
   the tree stage needs more than that. The miss stands in `signoff/pending`
   under `check-clocks`. The third attempt's sign-off also failed slew at TT
-  and FF on 19 to 23 data pins and on 11 clock pins at TT, which the repair
-  after routing, reading one corner, does not see.
+  and FF on 19 to 23 data pins and on 11 clock pins at TT, causes not traced.
 - `make model` fails on `slot_ring_tile_gap`, a fault of every release: after
   a one-column tile of one or two rows, the next tile's first row follows
   only that tile's last row, so it can pass a row of the tile before and
