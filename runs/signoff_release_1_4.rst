@@ -115,7 +115,8 @@ second attempt:
    eco: rerouted: FF worst setup 282.3 ps, hold 1.4 ps, shift-mode hold 1.4 ps (u_slot1/u_slot_ram/u_macro/wd_in[41])
 
 The flow's FF hold carries its RAM margin of 28 ps. The sign-off command
-was still running when this record was written. Of its first 21 checks, 19
+was stopped before it finished, to free the machine for CI. Of its first 21
+checks, 19
 had passed (``slack`` 36 of 36, ``lvs``, ``equiv``, ``bench``, ``coverage``
 among them) and two had failed:
 
