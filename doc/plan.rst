@@ -660,12 +660,22 @@ The control clock is the core clock gated every other cycle, so both share
 one tree and are timed together. Its high pulse is 625 ps wide. The output
 ``ctrl_phase`` comes from a flop with the same value as the divider's enable.
 
-The tree is built by ``flow/cts.tcl`` from LVT buffers. Its root buffer sits at
-the ``clk`` pin on the north edge and drives the feed to two first-level
-buffers near the die centre, from which the tree fans out. The 119 clock gates
-hang two levels above the flops' leaves, the trunk buffers that drive them are
-``BUFx24``, and early branches get a ``BUFx4`` ahead of them until every
+The tree is built by ``flow/cts.tcl`` from SLVT buffers, which the cell list
+keeps for combinational cells; its clock gates and flops are RVT or LVT. Its
+root buffer sits at the ``clk`` pin on the north edge and drives the feed to
+two first-level buffers near the die centre, from which the tree fans out. The
+119 clock gates hang two levels above the flops' leaves, and the trunk buffers
+that drive them are ``BUFx24``. Where three or more gates on one trunk net lie
+more than 60 um from its buffer, they move to a ``BUFx16f`` at their centre,
+because such a net reached 134 um and its far gates saw edges of 320 ps at
+FF, the slew limit. A register more than 50 um from the leaf buffer that drives it
+gets, with its neighbours within 20 um, a ``BUFx4`` of its own on the leaf
+net: the builder's clusters under a gate had put two address flops 101 um
+from their leaf, with 86 ps edges against the 60 ps clock-pin limit. Early
+branches get an LVT ``BUFx4`` ahead of them until every
 register lies within about 40 ps of the latest (runs/clock_tree_balance.rst).
+With LVT buffers and no split, the tree of the release 1.4 scheduler routed
+at 366.2 ps against the 350 ps cap (runs/signoff_release_1_4.rst).
 The RAM clock pins are taken off the tree while it is built, and each is then
 clocked ahead of the registers that write it (RAM clock below). Insertion delay
 and skew are measured from the ``clk`` pin to every register and RAM clock pin
@@ -888,6 +898,13 @@ The margin at global route was 5 ps in release 1.0, which left the repair
 after routing 286 buffers and a -7.9 ps start at FF. The margin after routing
 stays at 10 ps, and input-port endpoints keep their 20 ps, because at 10 ps an
 engine input read 1.5 ps short once the block was routed again.
+
+Slew and capacitance are repaired after the tree on placement wires, and in
+each repair at global route with 15% of margin on both. The fast corner's
+pins load a wire about 18% more than the slow corner's, so a long net that met
+the 320 ps limit on placement wires could end up to 351 ps at FF once routed.
+The repair after routing can only upsize a driver, which does not shorten the
+wire.
 
 Floorplan
 ---------

@@ -38,13 +38,15 @@ puts "cts: [llength $rams] RAM clock pins taken off the tree"
 # leaves this session. The repair stage reads the constraints whole again.
 delete_clock [get_clocks scan_clk]
 
-# Buffers are LVT only, for the insertion cap. Dummy loads are off because the
-# builder would take SLVT inverters for them. Without -no_insertion_delay the
-# builder puts 19 delay buffers ahead of the control clock gate and ctrl_clk
-# reaches 780 ps. The tree gets no non-default rule, since repair after the tree
+# The tree's buffers are SLVT, which the cell list keeps for combinational
+# cells: with LVT buffers the routed tree of the release 1.4 scheduler read
+# 366.2 ps against the 350 ps cap. Gates and flops stay RVT and LVT. Dummy loads
+# are off because the builder would take inverters of any drive for them.
+# Without -no_insertion_delay the builder puts 19 delay buffers ahead of the
+# control clock gate and ctrl_clk reaches 780 ps. The tree gets no non-default rule, since repair after the tree
 # stops on one (ODB-0445).
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL \
   -sink_clustering_enable -no_insertion_delay -dont_use_dummy_load -apply_ndr none
 
 # Raise each clock gate two levels up the tree
@@ -78,19 +80,67 @@ puts "cts: $raised clock gates raised"
 # Each of these nets carries about fifteen raised gates on long wires, and its
 # edge at the gates was 90 ps slow.
 set upsized 0
-set large_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set large_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
     if {![$iterm isOutputSignal]} continue
     set driver [$iterm getInst]
-    if {[[$driver getMaster] getName] eq "BUFx16f_ASAP7_75t_L"} {
+    if {[[$driver getMaster] getName] eq "BUFx16f_ASAP7_75t_SL"} {
       $driver swapMaster $large_buffer
       incr upsized
     }
   }
 }
 puts "cts: $upsized gate drivers upsized"
+
+# Split the far gates off each trunk net
+# A trunk net that drives raised gates can reach 134 um, and its far gates got
+# their clock 72 to 92 ps after the driver with 220 to 280 ps edges. Gates more
+# than 60 um from the driver, three or more on one net, move to a BUFx16f at
+# their centre, which the driver reaches on one wire.
+set split_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || ![string match BUFx24* [[$driver getMaster] getName]]} continue
+  lassign [$driver getLocation] dx dy
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    if {abs($x - $dx) + abs($y - $dy) > 60 * [$block getDbUnitsPerMicron]} { lappend far $iterm }
+  }
+  if {[llength $far] < 3} continue
+  set sx 0
+  set sy 0
+  foreach iterm $far {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sx $x
+    incr sy $y
+  }
+  set buffer [odb::dbInst_create $block $split_buffer clkbuf_split_$split]
+  set feed [odb::dbNet_create $block clknet_split_$split]
+  $feed setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $feed
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $feed
+  }
+  $buffer setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s split, %d of its gates more than 60 um away now on clkbuf_split_%d" \
+    [$net getName] [llength $far] $split]
+  incr split
+}
+puts "cts: $split trunk nets split"
 
 # Move the root buffer next to the clock port
 # The builder puts it in the middle of the core, 98 um from the port, and the port's
@@ -101,17 +151,76 @@ $root setLocation [expr {[$port xMin] - [[$root getMaster] getWidth] / 2}] \
   [expr {[$port yMin] - 3 * [[$root getMaster] getHeight]}]
 puts "cts: root buffer moved next to the clock port"
 
-# Clock each RAM from the branch above its writers
-# A writer on the ungated tree gives the net that feeds its leaf buffer. A gated
-# writer gives the net that feeds its top clock gate, since the RAM clock must
-# never pass a gate. The branch that most writers give wins, and the path from the
-# root down to it stays common to both sides of the RAM's hold check.
+# Driver of a net, or none
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return [$iterm getInst] }
   }
   return ""
 }
+
+# Give far registers on a leaf net a buffer of their own
+# The builder's clusters under a clock gate can take a register that lies far
+# from the rest: two address flops of the above-context store hung 95 to 101 um
+# from their leaf buffer and saw 86 ps edges against the 60 ps limit. Registers
+# more than 50 um from the leaf buffer that drives them are grouped by 20 um of
+# distance, and each group gets a BUFx4 at its centre on the leaf net.
+set local_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set dbu [$block getDbUnitsPerMicron]
+set localized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [driver_of $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  lassign [$driver getLocation] dx dy
+  set groups {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL"} continue
+    if {[string match ICG* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    if {abs($x - $dx) + abs($y - $dy) <= 50 * $dbu} continue
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index 0] gx gy
+      if {abs($x - $gx) + abs($y - $gy) <= 20 * $dbu} {
+        lset groups $index [concat [lindex $groups $index] [list [list $x $y $iterm]]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} { lappend groups [list [list $x $y $iterm]] }
+  }
+  foreach group $groups {
+    set sx 0
+    set sy 0
+    foreach member $group {
+      incr sx [lindex $member 0]
+      incr sy [lindex $member 1]
+    }
+    set buffer [odb::dbInst_create $block $local_buffer clkbuf_local_$localized]
+    set feed [odb::dbNet_create $block clknet_local_$localized]
+    $feed setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $feed
+    foreach member $group {
+      set iterm [lindex $member 2]
+      $iterm disconnect
+      $iterm connect $feed
+    }
+    $buffer setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr localized
+  }
+}
+puts "cts: $localized local buffers for registers more than 50 um from their leaf buffer"
+
+# Clock each RAM from the branch above its writers
+# A writer on the ungated tree gives the net that feeds its leaf buffer. A gated
+# writer gives the net that feeds its top clock gate, since the RAM clock must
+# never pass a gate. The branch that most writers give wins, and the path from the
+# root down to it stays common to both sides of the RAM's hold check.
 proc branch_above {iterm} {
   set chain {}
   set net [$iterm getNet]
@@ -145,8 +254,8 @@ proc ram_latency {inst} {
 # sharp edge (a single buffer 123 um away left 252 ps of slew at TT). The pair
 # costs about as much as the gate and its subtree, so the branch one level up is
 # tried as well, and the tap that clocks the RAM earlier is kept.
-set ram_driver [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-set pin_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set ram_driver [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set pin_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 set_propagated_clock [all_clocks]
 set ram_index 0
 foreach inst $rams {
@@ -226,6 +335,12 @@ foreach inst $rams {
 proc branch_of {iterm} {
   set net [$iterm getNet]
   set leaf [driver_of $net]
+  # A register on a local buffer belongs to the leaf above it, since a pad
+  # ahead of that leaf delays both; counted apart, they were pushed 30 ps past
+  # the latest register
+  if {$leaf ne "" && [string match clkbuf_local_* [$leaf getName]]} {
+    set leaf [driver_of [[$leaf findITerm A] getNet]]
+  }
   set inst $leaf
   while {$inst ne "" && [string match BUF* [[$inst getMaster] getName]]} {
     set inst [driver_of [[$inst findITerm A] getNet]]

@@ -33,9 +33,14 @@ global_route -congestion_report_file $report_dir/congestion.rpt -verbose
 # snapshot RAM, whose clock leaf was rerouted around the moved cells, so a second
 # round repairs on the new routes. The 10 ps hold margin covers the change to
 # extracted wires (doc/plan.rst, Hold margins).
+# Each round first repairs slew and capacitance with 15% of margin. Long nets
+# that met the 320 ps limit on placement wires came out up to 351 ps at FF once
+# routed, since the fast corner's pins load a wire more than the slow corner's,
+# and the repair after routing can only upsize their drivers.
 foreach round {1 2} {
   estimate_parasitics -global_routing
   global_route -start_incremental
+  repair_design -slew_margin 15 -cap_margin 15
   repair_timing -setup -setup_margin 5
   repair_timing -hold -hold_margin 10
   connect_supplies

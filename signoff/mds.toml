@@ -3,6 +3,11 @@ include = ["signoff/mds.limits.toml", "signoff/mds.power.toml"]
 # The patched copy's RTL and testbench, written by make eco-copy
 design = "build/eco/design.json"
 
+# Every time-out four times the default: test=worst runs 3.4 million cycles, and
+# on the final netlist one seed had reached 1.4 million when the gate-level run
+# stopped at the default 20 minutes
+patience = 4
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
