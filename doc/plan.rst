@@ -667,19 +667,18 @@ two first-level buffers near the die centre, from which the tree fans out. The
 119 clock gates hang two levels above the flops' leaves, and the trunk buffers
 that drive them are ``BUFx24``. Where three or more gates on one trunk net lie
 more than 60 um from its buffer, they move to a ``BUFx16f`` at their centre,
-because such a net reached 134 um and its far gates saw edges of 320 ps at
-FF, the slew limit. A register more than 50 um from the leaf buffer that drives it
+because such a net reached 134 um and its far gates saw edges of 320 ps at FF,
+the slew limit. A register more than 50 um from the leaf buffer that drives it
 gets, with its neighbours within 20 um, a ``BUFx4`` of its own on the leaf
-net: the builder's clusters under a gate had put two address flops 101 um
-from their leaf, with 86 ps edges against the 60 ps clock-pin limit. Early
-branches get an LVT ``BUFx4`` ahead of them until every
-register lies within about 40 ps of the latest (runs/clock_tree_balance.rst).
-With LVT buffers and no split, the tree of the release 1.4 scheduler routed
-at 366.2 ps against the 350 ps cap (runs/signoff_release_1_4.rst).
-The RAM clock pins are taken off the tree while it is built, and each is then
-clocked ahead of the registers that write it (RAM clock below). Insertion delay
-and skew are measured from the ``clk`` pin to every register and RAM clock pin
-by ``make check-clocks``.
+net: the builder's clusters under a gate had put two address flops 101 um from
+their leaf, with 86 ps edges against the 60 ps clock-pin limit. Early branches
+get an LVT ``BUFx4`` ahead of them until every register lies within about 40
+ps of the latest (runs/clock_tree_balance.rst). With LVT buffers and no split,
+the tree of the release 1.4 scheduler routed at 366.2 ps against the 350 ps
+cap (runs/signoff_release_1_4.rst). The RAM clock pins are taken off the tree
+while it is built, and each is then clocked ahead of the registers that write
+it (RAM clock below). Insertion delay and skew are measured from the ``clk``
+pin to every register and RAM clock pin by ``make check-clocks``.
 
 RAM clock
 ---------

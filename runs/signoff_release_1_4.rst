@@ -134,11 +134,109 @@ at TT is new in this layout. Neither cause was traced, and
 ``make check-clocks`` had not run, so the insertion figure of this attempt is
 the repair stage's 365.3 ps.
 
-What is open
-------------
+Clock tree on SLVT buffers, at 274540e with the tree change alone
+------------------------------------------------------------------
 
-The tree misses the core insertion cap in this placement, on branches that
-the tree stage raises onto long trunk nets. A fix belongs in the tree stage,
-where the gates are raised and the branches padded, and needs a run through
-routing to judge. No such run fitted in the time left, so the scheduler
-change has no signed-off layout, and release 1.3 stays the released design.
+The cell list bars SLVT only for sequential cells, so the tree's buffers may
+be SLVT while its gates and flops stay RVT and LVT. A build of main with
+``flow/cts.tcl``'s buffers, root, trunk upsizing and RAM drivers on SLVT
+(otherwise 274540e, 8 threads, ``make signoff`` in the project's folder, not a
+fresh clone) read the latest register at 334.3 ps on placement wires and
+routed with 0 violations. ``scripts/check_clocks.tcl`` on the routed database
+and its parasitics, before the repair after routing:
+
+.. code-block:: text
+
+   clocks: SS core_clk 9878 registers from 274.4 to 340.2 ps, RAMs apart
+   clocks: SS core_clk 9888 sinks, insertion 340.2 ps (limit 350) at u_unit1/req_wdata[38]$_DFFE_PP_/CLK, earliest 260.6 ps at u_unit1/u_work_ram/u_macro/clk, skew 79.6 ps (limit 80) pass
+
+The latest register still hung below gate ``_91858_``, 102 um from its trunk
+buffer ``clkbuf_3_5_0_clk``, with 106.4 ps from that buffer's output to the
+gate's output at SS. The repair after routing found that trunk net over the
+slew limit and had no larger drive for it (``eco: no larger drive for
+clkbuf_3_5_0_clk (BUFx24_ASAP7_75t_SL)``); the gate's clock pin read
+320.07 ps at FF. The sign-off command ended in ``SIGNOFF FAIL``, 26 passed,
+with insertion and skew within their caps and three failures:
+
+.. code-block:: text
+
+   FAIL  electrical   9 of 13 items passed, 772 s
+           fail slew/func/TT: 7 pins over; worst _85997_/B 0.3242 ns (at most 0.32), _85989_/B 0.324 ns (at most 0.32)
+           fail slew/func/FF: 31 pins over; worst _85997_/B 0.346 ns (at most 0.32), _85989_/B 0.3458 ns (at most 0.32)
+   FAIL  clocks       11 of 13 items passed, 1311 s
+           fail slew/func/TT: 87.573 ps (at most 60), u_actx/write_addr[0]$_DFFE_PP_/CLK; 2 of 10003 pins over
+   FAIL  gatesim      18 of 24 items passed, 1748 s
+           fail final/test=worst: fails from seed1, seed2, seed3, ones: no verdict after 20 minutes
+
+The causes, traced on that build's databases:
+
+- Data slew. ``_85997_/B`` and its neighbours are the far loads of one net,
+  64 loads on a ``BUFx10`` that placement's repair inserted. On global-route
+  wires the pin read 289 ps at SS, 283 ps at TT and 294 ps at FF, and the
+  routed wires took it over 320 ps at TT and FF. The fast corner's input pins
+  load a wire more than the slow corner's (``OAI21x1_ASAP7_75t_R`` pin B:
+  1.17 fF at SS, 1.25 fF at TT, 1.38 fF at FF), so a wire-bound slew is worst
+  at FF. The flow repaired slew only after the tree, on placement wires and
+  without margin, and the repair after routing can only upsize the driver.
+  The same pins failed in the third attempt.
+- Clock-pin slew. The tree builder's clusters below the gate of the
+  above-context store's write registers put ``u_actx/write_addr[0]`` and
+  ``[2]`` 101 and 95 um from their leaf buffer; that leaf wire gave them an
+  86 to 88 ps edge at SS and TT.
+- Gate-level simulation. ``test=worst`` runs 3.4 million cycles since the
+  bench change of release 1.4; on the final netlist the first seed had reached
+  cycle 1,404,634 when the run stopped at 20 minutes, so it needs about 50.
+
+Of the project's own checks, ten ran beside the command: nine passed, and
+``make check-clocks`` failed at FF with 86.3 ps of skew over the core
+registers and RAMs (cap 80 ps; 66.8 ps at SS and 76.8 ps at TT). The checks
+that read the command's timing report were stopped unfinished once the tree
+had changed on main.
+
+Tree split, leaf buffers and slew margin, development run
+---------------------------------------------------------
+
+Commit d05f540 makes these changes (doc/plan.rst, Clocks, resets and modes,
+and Hold margins):
+
+- The tree's buffers are SLVT.
+- After the gates are raised, three or more gates more than 60 um from their
+  trunk buffer move to a ``BUFx16f`` at their centre. Three trunk nets split,
+  with 7, 8 and 13 gates.
+- A register more than 50 um from its leaf buffer gets, with its neighbours
+  within 20 um, a ``BUFx4`` of its own on the leaf net (12 buffers). The
+  branch padding counts those registers with the leaf above them. A first
+  version counted them as branches of their own, and its pads pushed the
+  latest register from 328 ps to 370 ps on placement wires, because a pad
+  ahead of the leaf delays the local buffer's registers too.
+- Each repair at global route first repairs slew and capacitance with 15% of
+  margin (7 nets buffered in the first round of an earlier trial).
+- ``signoff/mds.toml`` sets ``patience = 4`` for the gate-level run.
+
+A development run of this flow, from the same placement on 6 threads in a
+folder of its own, read the latest register at 328.2 ps on placement wires
+and routed with 0 violations. On the extracted wires the repair after routing
+read:
+
+.. code-block:: text
+
+   eco: extracted: SS worst setup 20.2 ps, hold -3.8 ps, shift-mode hold -3.8 ps (u_actx/write_data[398]$_DFFE_PP_/D)
+   eco: RAM round 0, latest register 321.4 ps, earliest RAM 250.5 ps at SS, 1 RAM clock pads added
+   eco: 0 drivers upsized for slew
+
+No net was over the slew limit at SS, TT or FF on the routed wires, and the
+latest register sat 28.6 ps inside the insertion cap.
+
+``scripts/check_clocks.tcl`` on that routed database read, before the repair
+after routing, 249.3 to 321.4 ps over the core registers at SS (skew 72.1 ps
+with the RAMs) and 178.1 to 233.3 ps at FF (skew 55.7 ps); at both corners the
+latest register was ``u_actx/write_addr[2]``, one of the registers on a local
+buffer. With the SLVT buffers alone the skew at FF had been 86.3 ps in the
+project's own ``make check-clocks`` on the final database, over the 80 ps cap.
+The latest register there sat behind the 102 um trunk wire, whose delay does
+not shrink with the corner: it arrived at FF after 0.79 of its SS time (268.7
+against 340.1 ps), the earliest RAM pin after 0.67. After the repair after
+routing and the GDS, ``signoff run signoff/mds.toml --only electrical,clocks
+-j 4`` on the development run's files passed both checks (electrical 13 of 13
+items, clocks 13 of 13).
+
