@@ -32,11 +32,11 @@ First review
      - Column-0 sets (W >= 2) and last-row sets are never published.
      - slot model; bench ``test=worst`` held to 3,200 cycles, every width
        into every width
-     - passed in the bench on main: publishing rows of a tile's first row
+     - passed in release 1.4: publishing rows of a tile's first row
        and of one-column tiles are held before their start until their slot
        frees (rows M and N below), and ``test=worst`` reads 2,987 cycles at
-       most over 233 tiles (plan, Legal width). No layout of the change is
-       signed off yet (README).
+       most over 233 tiles (plan, Legal width). The release run at d05f540
+       ended in ``SIGNOFF PASS`` with the bench and goals checks passed.
    * - 2
      - With W = 12 the one-slot ring deadlocks: unit 0 cannot publish (0,11)
        and row 4 never starts.
@@ -408,8 +408,9 @@ reviewed against the requirements and the plan by working tile sequences
 through the start rules step by step. Row N came from that review, and the
 slot model was then extended to tiles of mixed widths, which found row R.
 Bench figures are from ``test=worst`` on the patched copy (``LANES`` = 4),
-with release 1.3's scheduler for the figures without the hold. The change has
-no signed-off layout yet, so no row is closed by a release run.
+with release 1.3's scheduler for the figures without the hold. The release
+run of 1.4 at d05f540 (runs/signoff_release_1_4.rst) ended in ``SIGNOFF
+PASS`` and repeats the bench figures, since the bench runs from fixed seeds.
 
 .. list-table::
    :header-rows: 1

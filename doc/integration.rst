@@ -6,28 +6,35 @@ and the cloud transcoder carries eight of them. This page gives you what the
 chip must provide around it: the views, placement, clock, port timing, power
 and scan. The port behaviour is in doc/interface.rst and the structure in
 doc/plan.rst. The files and checks below are those that ``make handoff`` builds
-into ``build/handoff/``. Figures marked as release 1.3's come from its
-uninterrupted ``make signoff`` at commit 2c5e304
-(runs/signoff_release_1_3.rst). Every other figure comes from release 1.1's at
-commit 0fb1192 (runs/signoff_release_1_1.rst), and release 1.3's value is in
+into ``build/handoff/``. Figures marked as release 1.4's come from its
+uninterrupted ``make signoff`` at commit d05f540
+(runs/signoff_release_1_4.rst). Every other figure comes from release 1.1's at
+commit 0fb1192 (runs/signoff_release_1_1.rst), and release 1.4's value is in
 its run record.
 
-Release 1.3
+Release 1.4
 -----------
 
-Release 1.3 keeps release 1.2's ports, pin order, registers, clocks and
-modes, and ``ID`` still reads version 2. The adapt stage has 64 flops fewer,
-so the eight scan chains hold 1,242 flops each (chain 7: 1,241). Only the adaptation of a
-symbol whose pad was adapted as a value by the symbol before it changes
-(doc/interface.rst, Adaptation). The block is laid out anew, so every file of
-the hand-off set changes: replace all of release 1.2's files. The outline is
-202.608 um by 205.200 um (41,575 um2), 0.864 um narrower than before, and the pins keep their edges, layers and order but not their
-positions (``mds_pins.csv``).
+Release 1.4 keeps release 1.3's ports, pin order, registers, clocks and modes,
+and ``ID`` still reads version 2. The row scheduler holds a publishing
+superblock of a tile's first row or of a one-column tile before its start
+until its slot can take the set (doc/interface.rst, Tiles and the row
+scheduler), so ``eN_start`` can come later than in release 1.3 at those
+superblocks, and no superblock takes more than 3,200 cycles with engines that
+answer at once. The hold keeps the slots' column tags, so the block has 68
+flops more and the eight scan chains hold 1,251 or 1,250 flops each (chains 0,
+2 and 5: 1,251). Those three chains now invert from ``scan_in`` to
+``scan_out``, where release 1.3's chain 7 did (Scan). The block is laid out
+anew, so every file of the hand-off set changes: replace all of release 1.3's
+files. The outline is 203.040 um by 205.200 um (41,664 um2), 0.432 um wider
+than release 1.3's, and the pins keep their edges, layers and order but not
+their positions (``mds_pins.csv``). The clock tree is built from SLVT buffers,
+so the insertion delay fell by about 27 ps at SS (Clock and reset).
 
-Release 1.3's worst port slacks, from sign-off's slack tables of its release
-run:
+Release 1.4's worst port slacks, from sign-off's slack tables of its release
+run at commit d05f540, read by ``scripts/timing_summary.py``:
 
-.. list-table:: Worst port slack by interface, setup / hold (ps), release 1.3
+.. list-table:: Worst port slack by interface, setup / hold (ps), release 1.4
    :header-rows: 1
 
    * - Ports
@@ -38,82 +45,79 @@ run:
      - shift TT
      - shift FF
    * - ``axi_*``
-     - 893.5 / 63.1
-     - 981.1 / 39.8
-     - 1031.3 / 22.5
-     - 7198.9 / 41.7
-     - 7279.9 / 31.5
-     - 7309.2 / 17.1
+     - 946.2 / 61.6
+     - 1015.4 / 36.4
+     - 1055.8 / 20.2
+     - 7218.0 / 55.5
+     - 7277.8 / 35.0
+     - 7308.9 / 19.8
    * - ``ctrl_phase``
-     - 609.6 / 132.6
-     - 662.9 / 88.4
-     - 693.8 / 61.4
-     - 7299.5 / 132.8
-     - 7349.9 / 85.8
-     - 7384.1 / 62.2
+     - 562.9 / 162.4
+     - 626.4 / 114.8
+     - 663.2 / 85.3
+     - 7252.6 / 162.8
+     - 7316.0 / 115.0
+     - 7353.5 / 86.2
    * - ``e0_*``
-     - 243.9 / 26.5
-     - 395.3 / 22.0
-     - 466.0 / 14.0
-     - 6933.8 / 26.3
-     - 7084.0 / 24.6
-     - 7155.7 / 13.2
+     - 197.0 / 40.8
+     - 328.9 / 28.9
+     - 407.1 / 12.8
+     - 6887.3 / 40.3
+     - 7019.2 / 28.6
+     - 7096.8 / 11.8
    * - ``e1_*``
-     - 241.9 / 30.7
-     - 401.4 / 23.0
-     - 488.2 / 14.1
-     - 6931.7 / 30.4
-     - 7088.3 / 25.6
-     - 7178.4 / 13.3
+     - 171.3 / 21.1
+     - 346.9 / 17.0
+     - 446.5 / 9.5
+     - 6861.1 / 20.7
+     - 7036.5 / 16.7
+     - 7136.9 / 8.6
    * - ``e2_*``
-     - 177.3 / 18.5
-     - 337.1 / 20.6
-     - 427.0 / 16.2
-     - 6867.2 / 18.3
-     - 7024.1 / 23.2
-     - 7117.3 / 15.4
+     - 257.6 / 26.9
+     - 401.5 / 25.0
+     - 478.1 / 17.7
+     - 6947.3 / 26.4
+     - 7091.1 / 24.7
+     - 7167.7 / 16.7
    * - ``e3_*``
-     - 171.8 / 20.8
-     - 328.0 / 17.9
-     - 416.1 / 10.6
-     - 6861.7 / 20.5
-     - 7015.0 / 20.5
-     - 7106.4 / 9.8
+     - 203.7 / 19.1
+     - 374.3 / 15.2
+     - 470.1 / 8.7
+     - 6893.5 / 18.7
+     - 7063.9 / 14.9
+     - 7160.4 / 7.7
    * - ``fctx_*``
-     - 41.7 / 89.7
-     - 195.5 / 52.7
-     - 279.5 / 22.6
-     - 6971.8 / 89.5
-     - 7128.6 / 55.3
-     - 7209.2 / 21.8
+     - 60.0 / 86.0
+     - 208.7 / 49.7
+     - 290.7 / 17.7
+     - 6990.2 / 85.5
+     - 7139.1 / 49.4
+     - 7220.3 / 16.7
    * - ``rst_n``
-     - 1203.5 / none
-     - 1218.0 / none
-     - 1224.8 / none
-     - 1203.5 / none
-     - 1218.0 / none
-     - 1224.8 / none
+     - 1203.4 / none
+     - 1217.0 / none
+     - 1224.9 / none
+     - 1203.4 / none
+     - 1217.0 / none
+     - 1224.9 / none
    * - ``scan_*``
-     - 396.2 / 41.7
-     - 518.7 / 28.6
-     - 565.4 / 20.2
-     - 7086.4 / 41.4
-     - 7205.7 / 31.2
-     - 7255.7 / 19.5
+     - 384.9 / 31.8
+     - 489.9 / 26.4
+     - 546.2 / 18.2
+     - 7109.8 / 31.3
+     - 7201.9 / 26.1
+     - 7256.1 / 17.3
 
 The ``rst_n`` port is timed by a maximum delay alone and has no hold check.
-Every hold slack at the ports is positive; the smallest is +9.8 ps at
-``e3_actx_wr_data[29]`` in shift mode at FF.
+Every hold slack at the ports is positive; the smallest is +7.7 ps at
+``e3_actx_wr_data[76]`` in shift mode at FF (+8.7 ps in func mode).
 
-The block is not signed off in release 1.3: a superblock after a tile
-boundary into a one-column tile can take 3,614 cycles against the bound of
-3,200. The scheduler change on main that meets the bound has no signed-off
-layout yet, so the hand-off set stays release 1.3's.
-
-Release 1.2 (commit c460ff5) changed the register map only: ``ID`` reads
-version 2, and ``STATE`` bits 12:9 carry ``SLOT_FULL``. It was an ECO on
-release 1.1's final database, with release 1.1's abstract and clock wires,
-and its hand-off set is ``build/eco/handoff/`` at that commit.
+Release 1.3 (commit 2c5e304) was not signed off: a superblock after a tile
+boundary into a one-column tile could take 3,614 cycles. Release 1.2 (commit
+c460ff5) changed the register map only: ``ID`` reads version 2, and ``STATE``
+bits 12:9 carry ``SLOT_FULL``. It was an ECO on release 1.1's final database,
+with release 1.1's abstract and clock wires, and its hand-off set is
+``build/eco/handoff/`` at that commit.
 
 Views
 -----
@@ -429,8 +433,8 @@ Drive ``clk`` from the core clock tree at 800 MHz. The block's tree starts at
 the pin at the centre of the north edge. Its root buffer sits at the pin and
 feeds two first-level buffers near the die centre, from which the tree fans
 out. Insertion delay from ``clk`` to the clock pins, from ``make check-clocks`` on
-the release run's final database at each corner, with the flow's own
-extraction:
+release 1.4's final database at each corner, with the flow's own extraction,
+and the budget reference from its hand-off constraints:
 
 .. list-table::
    :header-rows: 1
@@ -439,41 +443,41 @@ extraction:
    * - Corner
      - Core registers, min to max
      - Core port registers, min to max, mean
-     - Core registers, mean (budget reference)
+     - Core budget reference, mean arrival
      - RAM clock pins, min to max
      - Control registers, min to max
    * - SS
-     - 290.7 to 341.1 ps
-     - 295.7 to 341.1 ps, 319.2 ps
-     - 316.8 ps
-     - 276.7 to 298.3 ps
-     - 285.2 to 292.8 ps
+     - 248.8 to 321.5 ps
+     - 258.0 to 321.5 ps, 289.4 ps
+     - 287.9 ps
+     - 261.7 to 278.9 ps
+     - 252.0 to 266.0 ps
    * - TT
-     - 229.1 to 269.2 ps
-     - 231.8 to 269.2 ps, 251.1 ps
-     - 249.1 ps
-     - 213.5 to 236.8 ps
-     - 220.5 to 228.6 ps
+     - 201.3 to 263.4 ps
+     - 208.6 to 263.4 ps, 233.4 ps
+     - 232.0 ps
+     - 210.3 to 226.2 ps
+     - 199.2 to 210.0 ps
    * - FF
-     - 193.8 to 235.4 ps
-     - 195.5 to 231.6 ps, 213.3 ps
-     - 211.5 ps
-     - 177.6 to 200.9 ps
-     - 184.6 to 193.2 ps
+     - 177.6 to 233.4 ps
+     - 183.8 to 233.4 ps, 204.5 ps
+     - 203.0 ps
+     - 178.1 to 199.0 ps
+     - 172.3 to 183.5 ps
 
-The core clock has 2,290 port registers, those that a data input reaches or
-that reach an output, and the control clock 73 (185.6 to 193.2 ps at FF,
-mean 189.9 ps). The budget reference is the mean over all core registers
-that the hand-off constraints give (Hand-off constraints), from sign-off's
-parasitics. Each RAM clock pin runs ahead of the latest register by design
-(doc/plan.rst, RAM clock), so the skew over the core registers and RAMs is
-64.5 ps at SS, 55.7 ps at TT and 57.9 ps at FF, with the RAM pin of
-``u_slot2`` the earliest sink at every corner; over the control registers it
-is 7.6 to 8.6 ps. The register and port-register columns come from
-``scripts/check_clocks.tcl`` at a commit after the release's, which adds
-those lines, run on the same final database; the other columns are the
-release run's own ``make check-clocks``. Release 1.0 had 330.4 ps of
-insertion and 55.8 ps of skew at SS, with the RAM pins at 288.4 to 315.7 ps.
+The core clock has 2,285 port registers, those that a data input reaches or
+that reach an output, and the control clock 73 (178.6 to 183.1 ps at FF,
+mean 180.5 ps). The budget reference is the mean arrival of the register
+that the hand-off constraints take as reference, the one nearest the mean over
+all core registers (Hand-off constraints). Each
+RAM clock pin runs ahead of the latest register by design (doc/plan.rst, RAM
+clock), and in release 1.4 the earliest core sink is a register,
+``u_slot2/u_slot_ram/wdata[81]``, at every corner, so the skew over the core
+registers and RAMs is 72.7 ps at SS, 62.1 ps at TT and 55.8 ps at FF; over the
+control registers it is 10.8 to 14.1 ps. The latest core register at every
+corner is ``u_actx/write_addr[2]``, on a local buffer of the tree
+(doc/plan.rst, Clocks, resets and modes). Release 1.3 had 348.3 ps of
+insertion at SS.
 
 Balance your engines' trees to the budget reference column, since the port
 budgets count from the clock arrival at the register nearest the mean arrival
@@ -616,11 +620,12 @@ Scan
 
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]`` in mode ``shift``
 (``scan_en`` = 1), clocked from ``clk`` at up to 100 MHz. The scan flops have
-only an inverted output, and each holds 1,242 flops (chain 7: 1,241). After
-the clock tree is built, the chains are cut from one depth-first walk of the
-tree, so that neighbours on a chain share a leaf buffer (8,848 of 9,927
-links); chain 7 inverts from ``scan_in`` to ``scan_out`` and the others do
-not. Every chain starts and ends on a core register, so all ``scan_in`` and
+only an inverted output. In release 1.4 chains 0, 2 and 5 hold 1,251 flops
+and the others 1,250. After the clock tree is built, the chains are cut from
+one depth-first walk of the tree, so that neighbours on a chain share a leaf
+buffer (8,900 of 9,995 links in release 1.4); chains 0, 2 and 5 invert from
+``scan_in`` to ``scan_out`` and the others do not (``make scan-shift`` on the
+release run's final netlist). Every chain starts and ends on a core register, so all ``scan_in`` and
 ``scan_out`` ports are timed on the core clock (``mds_pins.csv``). Release
 1.0's chains were vertical strips of the die, and its ``scan_in[5]`` and
 ``scan_out[4]`` were timed on control registers.

@@ -329,7 +329,38 @@ router's overflow on later rows.
      - not read
      - 0 from the router
      - not read
-
+   * - SLVT clock buffers alone, ``make signoff`` at 274540e with that change
+       (`signoff_release_1_4.rst`_)
+     - SIGNOFF FAIL: electrical (slew at TT and FF), clocks (clock-pin slew
+       at TT), gatesim (time-out); core insertion 340.2 ps
+     - +19.1 ps, all clocks, modes and corners
+     - not read apart
+     - 0
+     - +9.1 ps
+     - 0
+     - 0 from the router, no deck marker beyond a stock block's
+     - 9,451 um2
+   * - Tree split, leaf buffers and slew margin, development run of d05f540
+       on 6 threads (`signoff_release_1_4.rst`_)
+     - repair after routing and GDS; sign-off's electrical and clocks
+       passed; core insertion 321.4 ps before that repair
+     - +19.8 ps, flow's view after the route
+     - not read apart
+     - 0
+     - +1.3 ps at FF with the flow's RAM margin
+     - 0
+     - 0 from the router
+     - not read
+   * - Release 1.4, uninterrupted ``make signoff`` at d05f540
+       (`signoff_release_1_4.rst`_)
+     - SIGNOFF PASS, GDS, hand-off set, own checks 13 of 13
+     - +17.3 ps, all clocks, modes and corners
+     - not read apart
+     - 0
+     - +7.7 ps
+     - 0
+     - 0 from the router, no deck marker beyond a stock block's
+     - 9,353 um2
 From the clock-tree rows on, clocks are propagated through the built tree, repair
 works at SS and FF in one session, and the hold column gives the worse of the two
 corners. The WNS column then gives the worst setup slack over all clocks, since

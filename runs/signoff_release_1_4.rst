@@ -1,10 +1,10 @@
 Release 1.4 attempts: the scheduler's slot hold laid out
 =========================================================
 
-Release 1.4 is to lay the block out with the hold of publishing rows
-(runs/tile_boundary_hold.rst) and sign it off again. Each attempt is one
-``make signoff`` in a fresh clone beside the project's folder, with an empty
-``build/`` on 8 threads. None has given a release yet.
+Release 1.4 lays the block out with the hold of publishing rows
+(runs/tile_boundary_hold.rst) and signs it off again. Each attempt is one
+``make signoff`` in a fresh clone with an empty ``build/`` on 8 threads. The
+fourth attempt, at d05f540, is the release.
 
 First attempt, at 3e41c05
 -------------------------
@@ -240,3 +240,89 @@ routing and the GDS, ``signoff run signoff/mds.toml --only electrical,clocks
 -j 4`` on the development run's files passed both checks (electrical 13 of 13
 items, clocks 13 of 13).
 
+Fourth attempt, at d05f540: the release
+---------------------------------------
+
+One uninterrupted ``make signoff`` in a fresh clone of d05f540 in a folder of
+its own, with ``build/`` linked to an empty folder, on 8 threads. It started
+at 22:52 UTC and ended with exit 0 after 8,890 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS mds: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+   own checks: 13 passed, 0 failed
+   signoff: passed
+
+``lock`` was not applicable because the clone had no lock beside it; the same
+command with ``--only lock`` in the project's folder, whose testbench and
+limits equal d05f540's, passed 3 of 3 items.
+
+Stages (s): synthesis 49, global placement 502, tree 246, repair after the
+tree 268, global route 532, detailed route 1,392, repair after routing 1,173,
+finish 122, views 256 to 271 each, hand-off constraints 39 to 51 each. The
+sign-off command took about 3,700 s, of which its gate-level run, with
+``test=worst``'s four runs of 3.4 million cycles on the final netlist, took
+3,437 s.
+
+The flow's progress lines:
+
+.. code-block:: text
+
+   synth: 54873 instances (54863 cells and 10 RAMs), 10003 flops, 119 clock gates, cell area 7089 um2
+   placed: core_clk worst setup slack -42.7 ps
+   placed: 58654 cells and 10 macros, cell area 8295 um2, SLVT 2900 (4.9%)
+   cts: 3 trunk nets split
+   cts: 12 local buffers for registers more than 50 um from their leaf buffer
+   cts: pass 4, registers 259.2 to 328.2 ps, 0 pad buffers added
+   repaired: after repair: SS worst setup 5.5 ps, hold 17.2 ps, shift-mode hold 19.3 ps (u_actx/write_data[490]$_DFFE_PP_/D)
+   global route: SS worst setup 5.1 ps, hold 16.6 ps, shift-mode hold 22.5 ps (u_actx/write_data[181]$_DFFE_PP_/D)
+   routed: 0 router violations, 0 DRC markers in the database
+   eco: RAM round 0, latest register 321.3 ps, earliest RAM 249.7 ps at SS, 1 RAM clock pads added
+   eco: 0 drivers upsized for slew
+   eco: path taken: incremental
+   eco: rerouted: SS worst setup 17.3 ps, hold 17.1 ps, shift-mode hold 18.8 ps (u_actx/write_data[460]$_DFFE_PP_/D)
+   eco: rerouted: FF worst setup 291.1 ps, hold -1.2 ps, shift-mode hold -1.2 ps (u_slot3/u_slot_ram/u_macro/wd_in[16])
+   finish: 67748 cells, cell area 9353 um2, SLVT 4650 (6.9%)
+
+The flow's FF hold carries its 20 ps RAM margin; sign-off read that RAM pin at
++18.8 ps. Global routing ended with no overflow.
+
+Sign-off's figures: setup +17.3 ps (func, SS, ``u_unit1/average_half`` to
+``u_unit1/g_lane[0].stage1_shift[2]``), hold +7.7 ps (shift, FF, input port
+``e3_actx_wr_data[76]``; +8.7 ps in func), RAM inputs +18.8 ps at FF
+(``u_slot3/u_slot_ram/u_macro/wd_in[16]``), IR drop 0.89% on VDD and 0.92%
+on VSS, 650,067 um of wire, 79.6 mW on the sustained workload at TT (63.0 mW
+in the RAMs), no DRC marker beyond the 17 rules that stock blocks break, and
+the bench goals 2,987 and 693 cycles.
+
+The own checks on the final database:
+
+.. code-block:: text
+
+   clocks: SS core_clk 9888 sinks, insertion 321.5 ps (limit 350) at u_actx/write_addr[2]$_DFFE_PP_/CLK, earliest 248.8 ps at u_slot2/u_slot_ram/wdata[81]$_DFFE_PP_/CLK, skew 72.7 ps (limit 80) pass
+   clocks: TT core_clk 9888 sinks, insertion 263.4 ps (limit 350) at u_actx/write_addr[2]$_DFFE_PP_/CLK, earliest 201.3 ps at u_slot2/u_slot_ram/wdata[81]$_DFFE_PP_/CLK, skew 62.1 ps (limit 80) pass
+   clocks: FF core_clk 9888 sinks, insertion 233.4 ps (limit 350) at u_actx/write_addr[2]$_DFFE_PP_/CLK, earliest 177.6 ps at u_slot2/u_slot_ram/wdata[81]$_DFFE_PP_/CLK, skew 55.8 ps (limit 80) pass
+   clocks: SS ctrl_clk 125 sinks, insertion 266.0 ps (limit 420) at u_regs/write_data[5]$_DFFE_PP_/CLK, earliest 252.0 ps at u_regs/status_command[3]$_SDFF_PP0_/CLK, skew 14.1 ps (limit 80) pass
+   count: hold buffers                              6766        493.2
+   count: clock-tree buffers and inverters          2185        551.1
+   cells: SLVT 4650 of 67748 logic cells, 6.9% (limit 32%)
+   check-handoff: PASS func SS, 3803 port slacks within 0.1 ps of sign-off's
+   check-handoff: PASS models func SS, 3802 port slacks within 1.0 ps below sign-off's and 0.05 ps above
+
+The hand-off constraints matched 3,803 to 3,811 port slacks a mode and corner,
+and the models 3,802 to 3,810. The scan-shift run measured chains of 1,251
+flops (chains 0, 2 and 5, which invert) and 1,250. The hold-buffer goal of
+7,000 is met; the RAM-input hold goal of 20 ps is not (+18.8 ps).
+
+The layout picture is ``runs/routed.png``, and ``runs/signoff.csv`` holds the
+figures that the run recorded.
+
+What is open
+------------
+
+- The RAM-input hold goal of 20 ps at FF (+18.8 ps).
+- Core skew has 7.3 ps left to its cap at SS, set by a register on a local
+  buffer and an early register of ``u_slot2``.
+- The above-context fault across a short one-column tile
+  (``slot_ring_tile_gap``), present in every release, and the other items
+  that the README lists for release 1.4.

@@ -10,22 +10,18 @@ yield-approved cell list, with ten 256x128 SRAM macros.
 
 ![Routed design](runs/routed_small.png)
 
-Release 1.3 is the current design. It keeps release 1.2's function and
-registers, decodes each adaptation rate from the word that is adapted
-(doc/plan.rst, Update pipeline), and is laid out anew from the patched
-sources. One uninterrupted `make signoff` in a fresh clone at commit
-2c5e304 ended in `SIGNOFF OPEN`: 28 checks passed, the superblock goal stayed open, and the own checks passed 13 of 13, in 5,164 s (runs/signoff_release_1_3.rst). The block is
-**not signed off** in release 1.3, because the superblock bound of 3,200
-cycles is missed at a tile boundary into a one-column tile (3,614 cycles,
-listed in `signoff/pending` at that commit). Releases 1.0 to 1.2 passed sign-off, but their
-worst-case run never crossed a tile boundary, and their scheduler is the same,
-so they miss the bound there too.
-
-Main holds the fix for that miss, which is not yet a release: the row
-scheduler holds a publishing row that could run ahead of its reader, and the
-bench reads 2,987 cycles at most at every boundary it tries. Its layout
-misses the core clock insertion cap so far (366.2 ps at SS against 350), so
-it has no sign-off (see After release 1.3).
+Release 1.4 is the current design. It holds a publishing row of the row
+scheduler until its slot can take the set, so that the superblock bound of
+3,200 cycles holds at every tile boundary that the bench tries (2,987 cycles at
+most over 233 tiles),
+and lays the block out again with a clock tree on SLVT buffers. One
+uninterrupted `make signoff` in a fresh clone at commit d05f540 ended in
+`SIGNOFF PASS` (28 passed), and the own checks passed 13 of 13, in 8,890 s
+(runs/signoff_release_1_4.rst). The block is signed off in release 1.4.
+Releases 1.0 to 1.3 miss the superblock bound at a tile boundary into a
+one-column tile (release 1.3 listed it), and every release, 1.4 included,
+has the above-context fault across a short one-column tile that the slot
+model finds (Release 1.4, open items).
 
 ## Releases
 
@@ -35,6 +31,7 @@ it has no sign-off (see After release 1.3).
 | 1.1 | 0fb1192 | signed off, `SIGNOFF PASS`, own checks 13 of 13 (runs/signoff_release_1_1.rst) | `git checkout 0fb1192`, link `build/` to an empty folder, `make signoff` |
 | 1.2 | c460ff5 | signed off, `SIGNOFF PASS` on `mds` and `mds_eco`, own checks 13 of 13 and 16 of 16 (runs/signoff_release_1_2.rst) | `git checkout c460ff5`, link `build/` to an empty folder, `make signoff`: it builds release 1.1's database, the ECO and both hand-off sets; release 1.2's set is `build/eco/handoff/` |
 | 1.3 | 2c5e304 | not signed off, `SIGNOFF OPEN` with one pending goal, own checks 13 of 13 (runs/signoff_release_1_3.rst) | `git checkout 2c5e304`, link `build/` to an empty folder, `make signoff`; the hand-off set is `build/handoff/` |
+| 1.4 | d05f540 | signed off, `SIGNOFF PASS`, own checks 13 of 13 (runs/signoff_release_1_4.rst) | `git checkout d05f540`, link `build/` to an empty folder, `make signoff`; the hand-off set is `build/handoff/` |
 
 On main, `rtl/` and `tb/` are still those of 0fb1192. Every change since is
 a patch in `eco/`, which `make eco-copy` applies in order to a copy of the
@@ -47,58 +44,59 @@ run at commit c460ff5.
 ## Targets and results
 
 Each release's figures come from its one uninterrupted `make signoff` in a
-fresh clone with an empty `build/`: release 1.3 at commit 2c5e304
-(runs/signoff_release_1_3.rst), release 1.2 at commit c460ff5
-(runs/signoff_release_1_2.rst) and release 1.1 at commit 0fb1192
-(runs/signoff_release_1_1.rst). Release 1.0's are in
+fresh clone with an empty `build/`: release 1.4 at commit d05f540
+(runs/signoff_release_1_4.rst), release 1.3 at commit 2c5e304
+(runs/signoff_release_1_3.rst) and release 1.2 at commit c460ff5
+(runs/signoff_release_1_2.rst). Release 1.1's are in
+runs/signoff_release_1_1.rst and release 1.0's in
 runs/signoff_uninterrupted.rst. Bench figures are the same in every build of
 a release, because the bench runs from fixed seeds.
 
-| Target | Limit | Release 1.3 | Release 1.2 | Release 1.1 |
+| Target | Limit | Release 1.4 | Release 1.3 | Release 1.2 |
 |---|---|---|---|---|
-| Superblock of 512 updates (bench `test=worst`) | 3,200 cycles | **3,614, missed** at a boundary from a tile 8 wide into a one-column tile; 2,987 at every other boundary and 2,831 inside a tile (main, not laid out: 2,987 over 233 tiles) | 2,831, one 8 x 5 tile only | 2,831, the same run |
-| Block interval, steady state, tiles 8 wide (bench `test=workload`) | 800 cycles | 691, with 512 two-word updates in every superblock | 352, with 120 to 360 updates a superblock | 352 |
-| Setup, both modes, SS, TT and FF, routed | 0 ps | +13.0 ps (func, SS, `u_unit2` `bypass` to `pending_data`) | +23.5 ps (func, SS) | +23.1 ps (func, SS) |
-| Hold, both modes, SS, TT and FF, routed | 0 ps | +8.1 ps (func and shift, FF, `pub_data` to `u_slot2` `relay_data`) | +3.1 ps (func, FF, input port `e0_actx_wr_data[69]`) | +9.9 ps (func and shift, FF) |
-| Hold at the RAM inputs, FF | 20 ps (goal of 1.1) | **+16.4 ps, goal missed** | +24.1 ps | +24.1 ps |
-| Hold buffers in the final database | 7,000 (goal of 1.1) | **7,923, goal missed** | 6,582 | 6,564 |
-| Core clock insertion, SS | 350 ps | 348.3 ps | 340.9 ps | 341.1 ps |
-| Control clock insertion, SS | 420 ps | 294.4 ps | 293.1 ps | 292.8 ps |
-| Skew, core and control, SS, TT, FF | 80 ps | 72.2 ps (core, FF, RAM pins included), 9.7 ps (control, SS) | 64.2 ps, 8.7 ps | 64.5 ps, 8.6 ps |
-| Static IR drop per rail | 2% | 1.41% VDD, 1.33% VSS | 0.65%, 0.62% | 0.65%, 0.62% |
+| Superblock of 512 updates (bench `test=worst`) | 3,200 cycles | 2,987 over 233 tiles, every width into every width and short one-column tiles | **3,614, missed** at a boundary from a tile 8 wide into a one-column tile; 2,987 at every other boundary and 2,831 inside a tile | 2,831, one 8 x 5 tile only |
+| Block interval, steady state, tiles 8 wide (bench `test=workload`) | 800 cycles | 693, with 512 two-word updates in every superblock | 691, with 512 two-word updates in every superblock | 352, with 120 to 360 updates a superblock |
+| Setup, both modes, SS, TT and FF, routed | 0 ps | +17.3 ps (func, SS, `u_unit1` `average_half` to a lane's `stage1_shift`) | +13.0 ps (func, SS, `u_unit2` `bypass` to `pending_data`) | +23.5 ps (func, SS) |
+| Hold, both modes, SS, TT and FF, routed | 0 ps | +7.7 ps (shift, FF, input port `e3_actx_wr_data[76]`; func +8.7 ps) | +8.1 ps (func and shift, FF, `pub_data` to `u_slot2` `relay_data`) | +3.1 ps (func, FF, input port `e0_actx_wr_data[69]`) |
+| Hold at the RAM inputs, FF | 20 ps (goal of 1.1) | **+18.8 ps, goal missed** | **+16.4 ps, goal missed** | +24.1 ps |
+| Hold buffers in the final database | 7,000 (goal of 1.1) | 6,766 | **7,923, goal missed** | 6,582 |
+| Core clock insertion, SS | 350 ps | 321.5 ps | 348.3 ps | 340.9 ps |
+| Control clock insertion, SS | 420 ps | 266.0 ps | 294.4 ps | 293.1 ps |
+| Skew, core and control, SS, TT, FF | 80 ps | 72.7 ps (core, SS, RAM pins included), 14.1 ps (control, SS) | 72.2 ps (core, FF, RAM pins included), 9.7 ps (control, SS) | 64.2 ps, 8.7 ps |
+| Static IR drop per rail | 2% | 0.89% VDD, 0.92% VSS | 1.41% VDD, 1.33% VSS | 0.65%, 0.62% |
 | DRC | no marker beyond a stock block's | none | none | none |
 | LVS, routing, equivalence, slew, gate-level simulation | clean | clean | clean | clean |
-| Die area, outline | 42,000 um2 | 41,575 um2 (202.61 x 205.20 um) | 41,752 um2 (203.47 x 205.20 um) | the same |
+| Die area, outline | 42,000 um2 | 41,664 um2 (203.04 x 205.20 um) | 41,575 um2 (202.61 x 205.20 um) | 41,752 um2 (203.47 x 205.20 um) |
 | Starting utilization | 53% | 53% | 53% | 53% |
 | Banned cell instances | 0 | 0 | 0 | 0 |
-| SLVT share | 32% of cells | 4.3% | 4.6% | 4.6% |
-| Cells (no fill, tap, decap) | about 50,000 | 68,611 final, 58,720 placed, 54,684 synthesized | 67,513 final (37 added by the ECO) | 58,770 placed, 67,476 final |
-| Cell area | | 9,395 um2 | 9,369 um2 | 9,366 um2 |
+| SLVT share | 32% of cells | 6.9% | 4.3% | 4.6% |
+| Cells (no fill, tap, decap) | about 50,000 | 67,748 final, 58,654 placed, 54,863 synthesized | 68,611 final, 58,720 placed, 54,684 synthesized | 67,513 final (37 added by the ECO) |
+| Cell area |  | 9,353 um2 | 9,395 um2 | 9,369 um2 |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% |
-| Mutants caught, all and control | 85%, 70% | 93% (28 of 30), 100% (20 of 20) | 93% (28 of 30), 100% (20 of 20) | the same |
-| Average power, sustained workload, TT | | 78.2 mW, 63.0 mW of it in the RAMs | 77.8 mW | 77.8 mW |
-| Hand-off constraints against sign-off's port slacks | 0.1 ps | 3,805 to 3,811 ports a mode and corner, passed | 3,805 to 3,811 ports a mode and corner, passed | 3,806 to 3,811 ports a mode and corner, passed |
-| Hand-off models against sign-off's port slacks | never kinder (0.05 ps), 1 ps below | 3,804 to 3,810 ports a mode and corner, passed | 3,804 to 3,810 ports a mode and corner, passed | 3,805 to 3,810 ports a mode and corner, passed |
+| Mutants caught, all and control | 85%, 70% | 93% (28 of 30), 100% (20 of 20) | 93% (28 of 30), 100% (20 of 20) | 93% (28 of 30), 100% (20 of 20) |
+| Average power, sustained workload, TT |  | 79.6 mW, 63.0 mW of it in the RAMs | 78.2 mW, 63.0 mW of it in the RAMs | 77.8 mW |
+| Hand-off constraints against sign-off's port slacks | 0.1 ps | 3,803 to 3,811 ports a mode and corner, passed | 3,805 to 3,811 ports a mode and corner, passed | 3,805 to 3,811 ports a mode and corner, passed |
+| Hand-off models against sign-off's port slacks | never kinder (0.05 ps), 1 ps below | 3,802 to 3,810 ports a mode and corner, passed | 3,804 to 3,810 ports a mode and corner, passed | 3,804 to 3,810 ports a mode and corner, passed |
 
-Core setup after placement with an ideal clock was -28.2 ps against a floor of
--62 ps, and control +546.9 ps against -125 ps (`make place`, release run of
-1.3).
+Core setup after placement with an ideal clock was -42.7 ps against a floor of
+-62 ps, and control +507.5 ps against -125 ps (`make place`, release run of
+1.4).
 
 With tiles narrower than 8 columns the block interval exceeds 800 cycles
 at 512 two-word updates in every superblock (805 cycles at 7 columns), as
 doc/interface.rst (Throughput) states.
 
 RAM timing and power rest on a typical-only view, so paths through the RAMs
-and the IR drop are estimates. The block is 37% over the planned
+and the IR drop are estimates. The block is 36% over the planned
 50,000 cells in its final database, mostly in flops and hold buffers, with
 `LANES` at its minimum of 4 (doc/plan.rst, Size and LANES). The synthesized
-netlist holds 54,684 cells, and sign-off's size check allows 1.5 times the
+netlist holds 54,863 cells, and sign-off's size check allows 1.5 times the
 planned 50,000 there.
 
-## After release 1.3
+## Release 1.4
 
-Main changes the row scheduler after release 1.3, as patches applied by
-`make eco-copy` like the others:
+Release 1.4 is commit d05f540. It changes the row scheduler, as patches
+applied by `make eco-copy` like the others, and lays the block out again:
 
 - `eco/one_column_rtl.patch`: a superblock that publishes its set in a
   tile's first row or in a one-column tile, while the row below has not
@@ -112,30 +110,49 @@ Main changes the row scheduler after release 1.3, as patches applied by
 - `eco/one_column_tb.patch`: `test=worst` runs 233 tiles, among them every
   width with 1 to 4 rows and 8 x 12 into a 1 x 5 tile, short one-column
   tiles between 8-wide tiles, and 24 tiles of random size, and it fails
-  above 3,200 cycles. On the patched RTL every group reads 2,987 or less, and
-  `test=workload` reads 693 cycles (runs/tile_boundary_hold.rst). The planted
-  fault `tests/faults/one_column_start_unheld.patch` removes the hold and
-  fails the bench. Sign-off's `lock`, `design`, `bench`, `coverage` and
-  `mutants` checks passed on the patched copy (coverage 3 of 3, mutants 2
-  of 2 items with the same two survivors), as did the unit checks and the
-  four-state run.
-- `signoff/pending` no longer lists the superblock goal.
+  above 3,200 cycles. Every group reads 2,987 or less, and `test=workload`
+  reads 693 cycles (runs/tile_boundary_hold.rst). The planted fault
+  `tests/faults/one_column_start_unheld.patch` removes the hold and fails
+  the bench.
 - The first protocol model gives each tile its own width and holds
   publishes as the RTL does (`make model`, doc/plan.rst, Legal width).
+- Clock tree (`flow/cts.tcl`, doc/plan.rst, Clocks, resets and modes): the
+  tree's buffers are SLVT, which the cell list keeps for combinational cells;
+  gates and flops stay RVT and LVT. Three or more gates more than 60 um from
+  their trunk buffer move to a buffer at their centre, and registers more than
+  50 um from their leaf buffer get a buffer of their own. With LVT buffers
+  the new placement routed at 366.2 ps of core insertion against the 350 ps
+  cap, and with SLVT buffers alone it failed slew on a far gate and on two
+  far registers (runs/signoff_release_1_4.rst).
+- Each repair at global route repairs slew and capacitance with 15% of
+  margin (`flow/global_route.tcl`, doc/plan.rst, Hold margins): a 64-load
+  net had ended at 0.346 ns of slew at FF against 0.32.
+- `signoff/mds.toml` sets `patience = 4`, because the gate-level run of
+  `test=worst` (3.4 million cycles) needs about 50 minutes on the final
+  netlist, over the default 20.
 - The specification no longer says that `ctrl_phase` is high throughout
   reset, and Registers cites Context readback by its title.
 
-Open on main:
+The release run (runs/signoff_release_1_4.rst) synthesized 54,863 cells
+with 10,003 flops, routed with 0 violations, and its repair after routing
+read the latest register at 321.3 ps at SS and found no net over the slew
+limit. `signoff run` ended in `SIGNOFF PASS`, 28 passed; its `lock` check
+was not applicable in a clone with no lock beside it, and passed 3 of 3 in the
+project's folder on the same testbench and limits. The own checks passed 13
+of 13, the hand-off read-backs among them. The gate-level run took 3,437 s of
+the command's time.
 
-- No layout of the change is signed off (runs/signoff_release_1_4.rst). In
-  the second attempt the clock tree missed the core insertion cap, 366.2 ps
-  at SS at `u_unit1/pending_data[7]`, behind gates that the tree stage raised
-  onto a trunk net 134 um wide. A split of such nets after routing made it
-  worse (363.4 ps and 110.7 ps of skew) and was taken out. The same split in
-  the tree stage, tried outside the flow, left an east branch at 360.3 ps, so
-  the tree stage needs more than that. The miss stands in `signoff/pending`
-  under `check-clocks`. The third attempt's sign-off also failed slew at TT
-  and FF on 19 to 23 data pins and on 11 clock pins at TT, causes not traced.
+The new layout changes every hand-off file (doc/integration.rst, Release
+1.4).
+
+Open in release 1.4:
+
+- Hold at the RAM inputs at FF is +18.8 ps against release 1.1's goal of
+  20 ps (`u_slot3` RAM pin `wd_in[16]`, func and shift). The hold-buffer goal of 7,000 is met with
+  6,766.
+- Core skew leaves 7.3 ps to the 80 ps cap at SS (72.7 ps), set by two
+  registers: `u_actx/write_addr[2]`, on a local buffer, at 321.5 ps and
+  `u_slot2/u_slot_ram/wdata[81]` at 248.8 ps.
 - `make model` fails on `slot_ring_tile_gap`, a fault of every release: after
   a one-column tile of one or two rows, the next tile's first row follows
   only that tile's last row, so it can pass a row of the tile before and
@@ -144,7 +161,11 @@ Open on main:
 - No bench run measures the interval of one-column tiles, and the hold has no
   port-level bound that a testbench could check (doc/design_review.rst,
   rows P and Q).
-- Every other item open for release 1.3 below stays open.
+- Every other item open for release 1.3 below stays open, except the
+  superblock bound, which release 1.4 meets, the hold-buffer goal, the
+  `ctrl_phase` sentence and the Context readback citation. The IR drop is
+  back to 0.89% (VDD) and 0.92% (VSS); the cause of release 1.3's 1.41% was
+  not traced.
 
 ## Release 1.3
 
@@ -399,7 +420,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` needs the Debian package
 | `make route`, `make gds` | Clock tree, repair, routing, repair after routing, fill, final netlist and GDS. |
 | `make views`, `make check-views` | The abstract and the timing models of each corner, and their read-back. |
 | `make handoff`, `make check-handoff` | The hand-off set, and its read-back with flat timing at each corner. |
-| `make signoff` | The stages to GDS, the hand-off set, the sign-off command and the own checks on the final database. The release run of 1.3 took 5,164 s on 8 threads (runs/signoff_release_1_3.rst). Earlier release runs took from 4,965 to 12,162 s for the same stages, depending on the machine, and release 1.2's, which also built its ECO, 17,300 s. It needs up to 30 GB of memory during the repair after routing and 14 GB in each route. |
+| `make signoff` | The stages to GDS, the hand-off set, the sign-off command and the own checks on the final database. The release run of 1.4 took 8,890 s on 8 threads (runs/signoff_release_1_4.rst), of which the sign-off command's gate-level run of `test=worst`'s 3.4 million cycles took about an hour; release 1.3's took 5,164 s. Earlier release runs took from 4,965 to 12,162 s for the same stages, depending on the machine, and release 1.2's, which also built its ECO, 17,300 s. It needs up to 30 GB of memory during the repair after routing and 14 GB in each route. |
 | `make report-scan-enable` | The slack of `scan_en` on the flow's constraints at SS and FF, which no sign-off mode times. |
 | `make check-cells`, `make count-cells`, `make check-clocks`, `make scan-shift` | Own checks: banned cells and SLVT share, cell count by class, insertion delay and skew, scan shift. |
 
