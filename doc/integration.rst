@@ -636,7 +636,9 @@ sign-off modes hold it by case analysis, and the models and the hand-off
 constraints give it no arcs and no budget. Only the flow's SDC times its paths
 to the SE pins of the scan flops and clock gates and to the divider's gate,
 with an input budget of 2.5 ns of the 10 ns shift period on the shift clock.
-On the final database of the release run of 1.3 that budget left
-+5,037.7 ps of setup at SS and +23.4 ps of hold at FF
-(``make report-scan-enable``, runs/signoff_release_1_3.rst). Give
+On the final database of the release run of 1.4 that budget left
++4,906.9 ps of setup at SS and +19.3 ps of hold at FF over 9,995 flop
+endpoints, and at least +133.4 ps of hold at the 117 clock gates that it
+reaches (``make report-scan-enable`` on that database after the run,
+runs/signoff_release_1_4.rst). Give
 ``scan_en`` at most 2.5 ns from the shift clock's edge at the block's pin.

@@ -314,6 +314,12 @@ and the models 3,802 to 3,810. The scan-shift run measured chains of 1,251
 flops (chains 0, 2 and 5, which invert) and 1,250. The hold-buffer goal of
 7,000 is met; the RAM-input hold goal of 20 ps is not (+18.8 ps).
 
+``make report-scan-enable``, run on the release build after the run ended,
+gave ``scan_en`` +4,906.9 ps of setup at SS and +19.3 ps of hold at FF over
+9,995 flop endpoints, and at least +133.4 ps of hold at 117 of the 119 clock
+gates. Two gates get no timed path, as in release 1.3, where they were the
+two gates of the control clock; their names in this build were not read.
+
 The layout picture is ``runs/routed.png``, and ``runs/signoff.csv`` holds the
 figures that the run recorded.
 
