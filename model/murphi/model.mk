@@ -18,11 +18,9 @@ MODEL_MIXED := slot_ring_mixed slot_ring_narrow
 MODEL_SET_slot_ring_mixed := WIDTH:8 NARROW:8 TILES:2
 MODEL_SET_slot_ring_narrow := WIDTH:2 NARROW:2 TILES:4
 
-# slot_ring_tile_gap runs three tiles, 8 or 1 wide. It fails: the start rule
-# lets the tile after a one-column tile of one or two rows run ahead of the
-# last row of the tile before, so the two tiles corrupt each other's above
-# context. Runs of three or more tiles fail this way wherever two widths
-# differ by two or more, so slot_ring_mixed has two tiles.
+# slot_ring_tile_gap runs three tiles, 8 or 1 wide, so that a one-column
+# tile of one or two rows leaves rows of the tile before it running on units
+# that the next tile's first row does not follow.
 MODEL_MIXED += slot_ring_tile_gap
 MODEL_SET_slot_ring_tile_gap := WIDTH:8 NARROW:1 TILES:3
 
@@ -31,6 +29,10 @@ MODEL_SET_slot_ring_tile_gap := WIDTH:8 NARROW:1 TILES:3
 MODEL_FAULT_RINGS := slot_ring_hold_off
 MODEL_SET_slot_ring_hold_off := WIDTH:8 NARROW:8 TILES:2 HOLD_PUBLISH:false
 MODEL_EXPECT_slot_ring_hold_off := publish of a column-0 set waits for its slot
+# slot_ring_previous_only lets a first row trail the row before it alone.
+MODEL_FAULT_RINGS += slot_ring_previous_only
+MODEL_SET_slot_ring_previous_only := WIDTH:8 NARROW:1 TILES:3 TRAIL_EARLIER_ROWS:false
+MODEL_EXPECT_slot_ring_previous_only := above context
 
 # Runs expected to fail
 # Each fault run of the update pipeline turns off the switches listed for it

@@ -23,6 +23,11 @@ const
   -- publishes into a full slot.
   HOLD_PUBLISH : true;
 
+  -- First row trails every earlier row that still runs
+  -- True in the RTL. make model turns it off, so that a first row trails the
+  -- row before it alone, and checks that such a run breaks the above context.
+  TRAIL_EARLIER_ROWS : true;
+
 type
   unit_id : 0..UNITS-1;
   column : 0..WIDTH-1;
@@ -125,9 +130,28 @@ begin
     source(units[u].col, units[left].width));
 end;
 
+-- Test whether every earlier row that still runs has ended the column that
+-- a first row on u needs
+-- A narrow tile of one or two rows leaves rows of the tile before it on
+-- units other than left_of(u).
+function earlier_passed(u : unit_id) : boolean;
+begin
+  for v : unit_id do
+    if v != u & units[v].step != IDLE then
+      if units[v].row < units[u].row then
+        if !row_passed(v, units[v].row,
+            source(units[u].col, units[v].width)) then
+          return false;
+        endif;
+      endif;
+    endif;
+  endfor;
+  return true;
+end;
+
 -- Start rule of the row scheduler
--- A first row waits on the row before it, which is the last row of the
--- previous tile and publishes nothing.
+-- A later row waits on its slot. A first row waits on the rows of earlier
+-- tiles, which publish nothing to it.
 function may_start(u : unit_id) : boolean;
 var
   left : unit_id;
@@ -140,7 +164,10 @@ begin
   if units[u].row = 0 then
     return true;
   endif;
-  return above_passed(u);
+  if !TRAIL_EARLIER_ROWS then
+    return above_passed(u);
+  endif;
+  return earlier_passed(u);
 end;
 
 -- Test whether a finished superblock is published
