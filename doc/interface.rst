@@ -312,20 +312,21 @@ in column order within a row, once:
 
 - its unit has finished its previous superblock, publish included;
 - for r > 0, the slot of the row above holds (r-1, min(c+1, W-1));
-- for r = 0, the row before it (the previous tile's last row, if any) has
-  finished column min(c+1, W'-1), where W' is that tile's width;
+- for r = 0, every row of an earlier tile that is still running has
+  finished column min(c+1, W'-1), where W' is that row's tile width;
 - for (0, 0), no frame-context load is in progress;
 - for a superblock that publishes its set in a tile's first row or in a
   one-column tile, while row r+1 has not started, the slot of its unit is
   empty, or the next unit has started the superblock that reads the set in
   that slot for the last time.
 
-A row therefore runs at least two columns behind the row above, also across a
-tile boundary, so a new tile never writes an above context that the previous
-tile's last rows still read. The rule does not reach further back. After a
-one-column tile of one or two rows, the next tile's first row can pass a row
-of the tile before it and write an above context that this row still reads
-(for example 8 x 1, 1 x 1, then 8 x 2). The block does not prevent this.
+A row therefore runs at least two columns behind the row above, and a tile's
+first row at least two columns behind every row of earlier tiles that is still
+running. A new tile never writes an above context that an earlier tile still
+reads, and an earlier tile never writes over what a new tile wrote. This
+holds for any sequence of legal tiles, also after a narrow tile of one or two
+rows (for example 8 x 1, 1 x 1, then 8 x 2), where rows of the tile before it
+still run on units other than the one before the new row's unit.
 
 The legal width is 1 to 8 and the legal height 1 to 255. A ``TILE`` write
 with W = 0, W > 8 or H = 0 is refused: it sets ``STATUS.TILE_ERR`` and starts
