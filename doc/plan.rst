@@ -398,16 +398,19 @@ The row scheduler starts (r, c) once its unit is idle and, for r > 0, slot
 ``k-1`` is full. The row above fills that slot with exactly the sets that
 this row reads, in order, so the full slot then holds (r-1, min(c+1, W-1)).
 The first protocol model shows this, and the RTL checks the column tag by an
-assertion rather than waiting on it. For r = 0 it waits until the previous row
-(the last row of the previous tile) has finished column min(c+1, W'-1). The
-same rule thus keeps every row two columns behind the row above, across tile
-boundaries too, and a new tile never overwrites above context that the
-previous tile's last rows still read. It does not order a first row against the
-tiles before the previous one. After a one-column tile of one or two rows,
-the next tile's first row can pass a row of the tile before it and overwrite
-above context that this row still reads, which the first protocol model finds
-(Legal width). A first row would have to trail
-every older row still running to prevent it. A tile's first superblock also waits
+assertion rather than waiting on it. For r = 0 it waits until every row of an
+earlier tile that is still running has finished column min(c+1, W'-1), W'
+being that row's tile width. Those rows have the sequence numbers seq-1 to
+seq-3 and sit on units ``k-1`` to ``k-3``. The rule keeps every row two
+columns behind the row above, across tile boundaries too, and a new tile never
+overwrites above context that an earlier tile still reads. The row before the
+new row alone is not enough: after a narrow tile of one or two rows, rows of
+the tile before it still run on units ``k-2`` and ``k-3``, and a first row
+that followed only unit ``k-1`` passed them (8 x 1, 1 x 1, then 8 x 2, or
+8 x 2, 2 x 1, then 8 x 2). The rows of earlier tiles never wait on a later
+tile, because a tile's last row publishes nothing and every row of an earlier
+tile has started once the next tile's first row holds a unit, so the rule
+adds no cycle to the ring (Legal width). A tile's first superblock also waits
 for a frame-context load in progress, and a load that has not started waits
 until the queued tile has copied the snapshot.
 
@@ -415,10 +418,9 @@ A superblock that publishes its set in a tile's first row or in a
 one-column tile, while the row below has not started, also waits until slot
 ``k`` is empty or unit ``k+1`` has started the superblock that reads the set
 in it for the last time. These rows can run ahead of the unit that reads
-them. The first row of a tile
-follows only the previous tile's last row, so after a short tile of one
-column it can run well ahead of an 8-wide row of an earlier tile, and the
-row below it then waits for that row's unit. A one-column tile publishes its
+them. After a short tile of one column, a tile's first row can run well
+ahead of the row below it, which waits for a unit that still holds an 8-wide
+row of an earlier tile. A one-column tile publishes its
 column-0 sets, and its first three rows would start while their slots still
 hold sets that rows of the previous tile read at their last two columns.
 Without the hold, such a publish waits for its reader, and a superblock took
@@ -482,10 +484,12 @@ from 1 to 12 with four back-to-back tiles of 1 to 5 rows. Widths 1 to 11 pass. A
 rows, because a tile's last row never publishes. Further runs give each tile
 its own width, with the publish hold below. Two tiles of any width from 1 to
 8 pass (816,827 states), and so do four tiles of 1 or 2 columns. Three tiles
-of 8 or 1 columns fail (``slot_ring_tile_gap``): after 8 x 1 and 1 x 1, the
-first row of an 8 x 2 tile writes the above context of column 2 before the
-8 x 1 row has ended (0, 2), which then overwrites it. The run with the hold
-turned off publishes into a full slot, as it must. The model also shows that
+of 8 or 1 columns pass (``slot_ring_tile_gap``, 571,232 states) with the
+start rule that trails every earlier row. With the older rule, in which a
+first row followed only the row before it (``slot_ring_previous_only``),
+the run fails as it must: after 8 x 1 and 1 x 1, the first row of an 8 x 2
+tile writes the above context of a column before the 8 x 1 row has read it.
+The run with the hold turned off publishes into a full slot, as it must. The model also shows that
 the full flag alone orders the slot reads, so the column tag serves as a
 check in the RTL rather than as a start condition.
 
