@@ -1204,6 +1204,26 @@ file.
      - 1.3
      - ``test=workload`` with 512 two-word updates in every superblock of
        tiles 8 columns wide
+   * - ``one_column_rtl.patch``
+     - 1.4
+     - A publishing superblock of a tile's first row or of a one-column
+       tile waits, while the row below has not started, until its slot is
+       empty or the reader runs the superblock that releases it (Slot
+       protocol and scheduling)
+   * - ``one_column_tb.patch``
+     - 1.4
+     - ``test=worst`` with every width of 1 to 4 rows, short one-column
+       tiles between 8-wide tiles and tiles of random size
+   * - ``earlier_rows_rtl.patch``
+     - 1.5
+     - A tile's first row trails every row of an earlier tile that is still
+       running, not only the row before it (Slot protocol and scheduling)
+   * - ``earlier_rows_tb.patch``
+     - 1.5
+     - ``test=edges`` with 8 x 2, 2 x 1, 8 x 2 and 8 x 1, 1 x 1 or 2 x 1,
+       8 x 2, in which the engines read and write the above context of every
+       superblock and hold chosen superblocks; every first-row start is
+       checked against the rows of earlier tiles
 
 Verification
 ------------
@@ -1230,6 +1250,13 @@ adaptation and published set. Its runs are named by their plusargs.
    * - ``test=edges``
      - Widths 1 and 2, heights 1, 2 and 5, stacked tiles, illegal widths and
        heights, a ``TILE`` write with one queued, new contexts between tiles.
+       Then three chains of tiles after a narrow tile (8 x 2, 2 x 1, 8 x 2
+       and 8 x 1, 1 x 1 or 2 x 1, 8 x 2) in which each engine reads the above
+       context of its column and the next after ``eN_start`` and writes its
+       own column before ``eN_done``, with chosen superblocks held. A read of
+       row r > 0 must return the same tile's row r-1, no earlier tile may
+       write over a later tile's word, and in every run each first-row start
+       must follow the rows of earlier tiles.
    * - ``test=rst``, ``test=core_reset``
      - Each reset alone in mid-traffic, no transfer during reset, and an
        access on every port in the first cycle after it ends.

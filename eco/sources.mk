@@ -3,7 +3,7 @@
 ECO := build/eco
 ECO_SRC := $(ECO)/src
 ECO_RTL_PATCHES := eco/slot_full_rtl.patch eco/adapt_rate_rtl.patch eco/one_column_rtl.patch eco/earlier_rows_rtl.patch
-ECO_TB_PATCHES := eco/slot_full_tb.patch eco/adapt_rate_tb.patch eco/tile_boundary_tb.patch eco/block_interval_tb.patch eco/one_column_tb.patch
+ECO_TB_PATCHES := eco/slot_full_tb.patch eco/adapt_rate_tb.patch eco/tile_boundary_tb.patch eco/block_interval_tb.patch eco/one_column_tb.patch eco/earlier_rows_tb.patch
 ECO_PATCHES := $(ECO_RTL_PATCHES) $(ECO_TB_PATCHES)
 
 .PHONY: eco-copy eco-bench eco-four-state eco-unit-checks

@@ -144,3 +144,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/one_column_start_unheld.patch"
 fails = "bench"
+
+# the earlier-rows cases in test=edges fail when a first row trails the row before it alone
+[[fault]]
+patch = "tests/faults/first_row_previous_only.patch"
+fails = "bench"
