@@ -98,8 +98,13 @@ puts "cts: $upsized gate drivers upsized"
 # A trunk net that drives raised gates can reach 134 um, and its far gates got
 # their clock 72 to 92 ps after the driver with 220 to 280 ps edges. Gates more
 # than 60 um from the driver, three or more on one net, move to a BUFx16f at
-# their centre, which the driver reaches on one wire.
+# their centre, which the driver reaches on one wire. The control clock's gate
+# stays on its trunk net: on a split buffer its whole tree came 52 ps later at
+# SS, and in shift mode the AXI port inputs, which count from the shift clock's
+# mean arrival at the core registers, then missed hold into the control
+# registers by up to 25 ps at FF, on paths that the flow's repair does not time.
 set split_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set control_gate [sta::sta_to_db_inst [get_cells -of_objects [get_property [get_clocks ctrl_clk] sources]]]
 set split 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -114,6 +119,7 @@ foreach net [$block getNets] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {$inst eq $control_gate} continue
     lassign [$inst getLocation] x y
     if {abs($x - $dx) + abs($y - $dy) > 60 * [$block getDbUnitsPerMicron]} { lappend far $iterm }
   }
