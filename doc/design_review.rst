@@ -479,20 +479,26 @@ PASS`` and repeats the bench figures, since the bench runs from fixed seeds.
        which fails it
      - open: no port bound is given
    * - R
-     - Found by the slot model with mixed widths, in every release: 8 x 1
-       (row 0), 1 x 1 (row 1), then 8 x 2 (rows 2 and 3). Row 2 may start
-       once row 1 has ended, writes the above context of column 2 at the end
-       of (2, 2), and row 0 then ends (0, 2) and overwrites it, so (3, 1)
-       reads row 0's context. The same happens with two rows in either of
-       the first two tiles. A new tile's first row follows only the previous
-       tile's last row, so a short one-column tile lets it pass an earlier
-       tile's row.
+     - Found by the slot model with mixed widths, in releases 1.0 to 1.4:
+       8 x 1 (row 0), 1 x 1 (row 1), then 8 x 2 (rows 2 and 3). Row 2 may
+       start once row 1 has ended, writes the above context of column 2 at
+       the end of (2, 2), and row 0 then ends (0, 2) and overwrites it, so
+       (3, 1) reads row 0's context. The same happens with two rows in either
+       of the first two tiles, and after 8 x 2 and a 2 x 1 tile of the next
+       tile column. A new tile's first row followed only the previous tile's
+       last row.
      - serious
-     - Not fixed in release 1.4. A first row would have to trail every row
-       of an earlier tile that is still running, not only the row before
+     - A first row trails every row of an earlier tile that is still
+       running (sequence numbers seq-1 to seq-3), not only the row before
        it.
-     - ``make model``: ``slot_ring_tile_gap``, three tiles of 8 or 1 columns
-     - open: ``slot_ring_tile_gap`` fails, listed in the README
+     - ``make model``: ``slot_ring_tile_gap``, and
+       ``slot_ring_previous_only`` with the old rule, which must fail;
+       ``test=edges``: 8 x 2, 2 x 1, 8 x 2 and 8 x 1, 1 x 1 or 2 x 1,
+       8 x 2 with engines that trace the above context of every
+       superblock; the planted fault ``first_row_previous_only``
+     - passed in release 1.5: ``slot_ring_tile_gap`` passes
+       (571,232 states), ``test=edges`` passes on the RTL and both
+       netlists, and the planted fault fails it
    * - S
      - The slot model ran one width for every tile of a run, so no boundary
        between two widths was checked, and it had no hold.
