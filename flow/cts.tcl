@@ -53,19 +53,12 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL \
 # The builder hangs the gates at the depth of the flops, so the gated flops, three
 # buffers further down, arrived 90 ps after the ungated ones. Two levels up took
 # the spread at SS from 160 to 100 ps. Three levels overloaded the upper nets.
-# The control clock's gate alone goes three levels up. In shift mode the AXI
-# inputs count from the shift clock's mean arrival at the core registers and
-# end at control registers behind this gate, on paths that the flow's repair
-# does not time. Two levels up, one such path read -0.65 ps of hold at FF in
-# sign-off (axi_bready to axi_bvalid).
-set control_gate [sta::sta_to_db_inst [get_cells -of_objects [get_property [get_clocks ctrl_clk] sources]]]
 set raised 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set pin [$inst findITerm CLK]
   set net [$pin getNet]
-  set levels [expr {$inst eq $control_gate ? 3 : 2}]
-  for {set level 0} {$level < $levels} {incr level} {
+  for {set level 0} {$level < 2} {incr level} {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
@@ -81,7 +74,7 @@ foreach inst [$block getInsts] {
     incr raised
   }
 }
-puts "cts: $raised clock gates raised, the control clock gate to [[[$control_gate findITerm CLK] getNet] getName]"
+puts "cts: $raised clock gates raised"
 
 # Upsize the trunk buffers that drive gates
 # Each of these nets carries about fifteen raised gates on long wires, and its
@@ -111,6 +104,7 @@ puts "cts: $upsized gate drivers upsized"
 # mean arrival at the core registers, then missed hold into the control
 # registers by up to 25 ps at FF, on paths that the flow's repair does not time.
 set split_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set control_gate [sta::sta_to_db_inst [get_cells -of_objects [get_property [get_clocks ctrl_clk] sources]]]
 set split 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
