@@ -6,35 +6,33 @@ and the cloud transcoder carries eight of them. This page gives you what the
 chip must provide around it: the views, placement, clock, port timing, power
 and scan. The port behaviour is in doc/interface.rst and the structure in
 doc/plan.rst. The files and checks below are those that ``make handoff`` builds
-into ``build/handoff/``. Figures marked as release 1.4's come from its
-uninterrupted ``make signoff`` at commit d05f540
-(runs/signoff_release_1_4.rst). Every other figure comes from release 1.1's at
-commit 0fb1192 (runs/signoff_release_1_1.rst), and release 1.4's value is in
+into ``build/handoff/``. Figures marked as release 1.5's come from its
+uninterrupted ``make signoff`` at commit 3976093
+(runs/signoff_release_1_5.rst). Every other figure comes from release 1.1's at
+commit 0fb1192 (runs/signoff_release_1_1.rst), and release 1.5's value is in
 its run record.
 
-Release 1.4
+Release 1.5
 -----------
 
-Release 1.4 keeps release 1.3's ports, pin order, registers, clocks and modes,
-and ``ID`` still reads version 2. The row scheduler holds a publishing
-superblock of a tile's first row or of a one-column tile before its start
-until its slot can take the set (doc/interface.rst, Tiles and the row
-scheduler), so ``eN_start`` can come later than in release 1.3 at those
-superblocks, and no superblock takes more than 3,200 cycles with engines that
-answer at once. The hold keeps the slots' column tags, so the block has 68
-flops more and the eight scan chains hold 1,251 or 1,250 flops each (chains 0,
-2 and 5: 1,251). Those three chains now invert from ``scan_in`` to
-``scan_out``, where release 1.3's chain 7 did (Scan). The block is laid out
-anew, so every file of the hand-off set changes: replace all of release 1.3's
-files. The outline is 203.040 um by 205.200 um (41,664 um2), 0.432 um wider
-than release 1.3's, and the pins keep their edges, layers and order but not
-their positions (``mds_pins.csv``). The clock tree is built from SLVT buffers,
-so the insertion delay fell by about 27 ps at SS (Clock and reset).
+Release 1.5 keeps release 1.4's ports, pin order, registers, clocks and modes,
+and ``ID`` still reads version 2. A tile's first row now starts each
+superblock only once every row of an earlier tile that is still running has
+finished the column above it (doc/interface.rst, Tiles and the row
+scheduler), so after a narrow tile of one or two rows ``eN_start`` of the next
+tile's first row can come later than in release 1.4. The rule adds no flop,
+and the scan chains keep their lengths (Scan). The block is laid out anew, so
+every file of the hand-off set changes: replace all of release 1.4's files.
+The outline is 203.472 um by 205.200 um (41,752 um2), 0.432 um wider
+than release 1.4's, and the pins keep their edges, layers and order but not
+their positions (``mds_pins.csv``). The control clock arrives about 20 ps
+later than in release 1.4 at SS, because its gate lies farther from its trunk
+buffer (Clock and reset).
 
-Release 1.4's worst port slacks, from sign-off's slack tables of its release
-run at commit d05f540, read by ``scripts/timing_summary.py``:
+Release 1.5's worst port slacks, from sign-off's slack tables of its release
+run at commit 3976093, read by ``scripts/timing_summary.py``:
 
-.. list-table:: Worst port slack by interface, setup / hold (ps), release 1.4
+.. list-table:: Worst port slack by interface, setup / hold (ps), release 1.5
    :header-rows: 1
 
    * - Ports
@@ -45,74 +43,84 @@ run at commit d05f540, read by ``scripts/timing_summary.py``:
      - shift TT
      - shift FF
    * - ``axi_*``
-     - 946.2 / 61.6
-     - 1015.4 / 36.4
-     - 1055.8 / 20.2
-     - 7218.0 / 55.5
-     - 7277.8 / 35.0
-     - 7308.9 / 19.8
+     - 940.4 / 57.5
+     - 1013.6 / 35.5
+     - 1055.1 / 20.3
+     - 7230.8 / 25.3
+     - 7298.1 / 10.7
+     - 7329.4 / -0.7
    * - ``ctrl_phase``
-     - 562.9 / 162.4
-     - 626.4 / 114.8
-     - 663.2 / 85.3
-     - 7252.6 / 162.8
-     - 7316.0 / 115.0
-     - 7353.5 / 86.2
+     - 592.0 / 140.4
+     - 646.0 / 100.8
+     - 676.3 / 74.2
+     - 7281.5 / 140.0
+     - 7335.3 / 100.2
+     - 7366.3 / 74.2
    * - ``e0_*``
-     - 197.0 / 40.8
-     - 328.9 / 28.9
-     - 407.1 / 12.8
-     - 6887.3 / 40.3
-     - 7019.2 / 28.6
-     - 7096.8 / 11.8
+     - 231.1 / 46.7
+     - 365.3 / 28.5
+     - 441.3 / 17.6
+     - 6921.6 / 47.1
+     - 7056.0 / 29.2
+     - 7131.3 / 17.5
    * - ``e1_*``
-     - 171.3 / 21.1
-     - 346.9 / 17.0
-     - 446.5 / 9.5
-     - 6861.1 / 20.7
-     - 7036.5 / 16.7
-     - 7136.9 / 8.6
+     - 211.6 / 26.7
+     - 373.7 / 25.0
+     - 458.3 / 18.7
+     - 6901.1 / 27.2
+     - 7063.0 / 25.6
+     - 7148.3 / 18.7
    * - ``e2_*``
-     - 257.6 / 26.9
-     - 401.5 / 25.0
-     - 478.1 / 17.7
-     - 6947.3 / 26.4
-     - 7091.1 / 24.7
-     - 7167.7 / 16.7
+     - 144.2 / 27.5
+     - 324.8 / 23.7
+     - 425.4 / 17.9
+     - 6833.8 / 27.9
+     - 7014.1 / 24.3
+     - 7115.4 / 17.9
    * - ``e3_*``
-     - 203.7 / 19.1
-     - 374.3 / 15.2
-     - 470.1 / 8.7
-     - 6893.5 / 18.7
-     - 7063.9 / 14.9
-     - 7160.4 / 7.7
+     - 176.6 / 34.5
+     - 351.0 / 26.1
+     - 428.8 / 17.6
+     - 6866.2 / 34.9
+     - 7040.3 / 26.7
+     - 7118.8 / 17.6
    * - ``fctx_*``
-     - 60.0 / 86.0
-     - 208.7 / 49.7
-     - 290.7 / 17.7
-     - 6990.2 / 85.5
-     - 7139.1 / 49.4
-     - 7220.3 / 16.7
+     - 10.0 / 99.1
+     - 177.2 / 55.4
+     - 268.7 / 24.2
+     - 6940.5 / 99.5
+     - 7107.9 / 56.0
+     - 7198.6 / 24.2
    * - ``rst_n``
-     - 1203.4 / none
-     - 1217.0 / none
+     - 1203.2 / none
+     - 1217.8 / none
      - 1224.9 / none
-     - 1203.4 / none
-     - 1217.0 / none
+     - 1203.2 / none
+     - 1217.8 / none
      - 1224.9 / none
    * - ``scan_*``
-     - 384.9 / 31.8
-     - 489.9 / 26.4
-     - 546.2 / 18.2
-     - 7109.8 / 31.3
-     - 7201.9 / 26.1
-     - 7256.1 / 17.3
+     - 329.9 / 40.9
+     - 460.8 / 29.5
+     - 532.2 / 19.2
+     - 7060.4 / 41.3
+     - 7191.5 / 30.2
+     - 7258.1 / 19.1
 
 The ``rst_n`` port is timed by a maximum delay alone and has no hold check.
-Every hold slack at the ports is positive; the smallest is +7.7 ps at
-``e3_actx_wr_data[76]`` in shift mode at FF (+8.7 ps in func mode).
+One hold slack at the ports is negative: -0.65 ps in shift mode at FF from
+``axi_bready`` to the control register ``axi_bvalid``. In shift mode every
+data input counts from the shift clock's reference register, a core
+register, and the AXI inputs end at control registers behind the control
+clock gate. The flow's repair does not time these paths. Every other hold
+slack at the ports is positive; the smallest in func mode is +17.6 ps at FF.
+With ``scan_en`` at 1 every scan flop takes its scan input, so the failing
+check is on a data pin that shift does not use. That follows from the cell's
+function and was not simulated. Sign-off counts the check, and release 1.5
+is not signed off.
 
-Release 1.3 (commit 2c5e304) was not signed off: a superblock after a tile
+Release 1.4 (commit d05f540) and every earlier release let a tile's first row
+pass a row of the tile before a narrow tile, which could corrupt the above
+context. Release 1.3 (commit 2c5e304) was not signed off: a superblock after a tile
 boundary into a one-column tile could take 3,614 cycles. Release 1.2 (commit
 c460ff5) changed the register map only: ``ID`` reads version 2, and ``STATE``
 bits 12:9 carry ``SLOT_FULL``. It was an ECO on release 1.1's final database,
@@ -433,7 +441,7 @@ Drive ``clk`` from the core clock tree at 800 MHz. The block's tree starts at
 the pin at the centre of the north edge. Its root buffer sits at the pin and
 feeds two first-level buffers near the die centre, from which the tree fans
 out. Insertion delay from ``clk`` to the clock pins, from ``make check-clocks`` on
-release 1.4's final database at each corner, with the flow's own extraction,
+release 1.5's final database at each corner, with the flow's own extraction,
 and the budget reference from its hand-off constraints:
 
 .. list-table::
@@ -447,37 +455,37 @@ and the budget reference from its hand-off constraints:
      - RAM clock pins, min to max
      - Control registers, min to max
    * - SS
-     - 248.8 to 321.5 ps
-     - 258.0 to 321.5 ps, 289.4 ps
-     - 287.9 ps
-     - 261.7 to 278.9 ps
-     - 252.0 to 266.0 ps
+     - 247.5 to 317.9 ps
+     - 248.1 to 317.9 ps, 280.7 ps
+     - 281.4 ps
+     - 249.4 to 270.5 ps
+     - 275.0 to 285.9 ps
    * - TT
-     - 201.3 to 263.4 ps
-     - 208.6 to 263.4 ps, 233.4 ps
-     - 232.0 ps
-     - 210.3 to 226.2 ps
-     - 199.2 to 210.0 ps
+     - 198.7 to 260.5 ps
+     - 198.7 to 260.5 ps, 226.5 ps
+     - 226.6 ps
+     - 200.8 to 216.2 ps
+     - 220.5 to 231.1 ps
    * - FF
-     - 177.6 to 233.4 ps
-     - 183.8 to 233.4 ps, 204.5 ps
-     - 203.0 ps
-     - 178.1 to 199.0 ps
-     - 172.3 to 183.5 ps
+     - 173.8 to 231.0 ps
+     - 173.8 to 231.0 ps, 198.9 ps
+     - 198.3 ps
+     - 172.8 to 188.0 ps
+     - 192.4 to 203.1 ps
 
-The core clock has 2,285 port registers, those that a data input reaches or
-that reach an output, and the control clock 73 (178.6 to 183.1 ps at FF,
-mean 180.5 ps). The budget reference is the mean arrival of the register
+The core clock has 2,289 port registers, those that a data input reaches or
+that reach an output, and the control clock 73 (193.5 to 197.7 ps at FF,
+mean 196.2 ps). The budget reference is the mean arrival of the register
 that the hand-off constraints take as reference, the one nearest the mean over
 all core registers (Hand-off constraints). Each
 RAM clock pin runs ahead of the latest register by design (doc/plan.rst, RAM
-clock), and in release 1.4 the earliest core sink is a register,
-``u_slot2/u_slot_ram/wdata[81]``, at every corner, so the skew over the core
-registers and RAMs is 72.7 ps at SS, 62.1 ps at TT and 55.8 ps at FF; over the
-control registers it is 10.8 to 14.1 ps. The latest core register at every
-corner is ``u_actx/write_addr[2]``, on a local buffer of the tree
-(doc/plan.rst, Clocks, resets and modes). Release 1.3 had 348.3 ps of
-insertion at SS.
+clock). In release 1.5 the earliest core sink is a register at SS and TT
+(``u_unit3/pending_data[53]`` and ``u_actx/write_data[497]``) and the clock
+pin of ``u_slot3``'s RAM at FF, so the skew over the core registers and RAMs
+is 70.4 ps at SS, 61.8 ps at TT and 58.1 ps at FF; over the control
+registers it is 10.6 to 11.0 ps. The latest core register at every corner is
+``u_actx/write_addr[6]``. Release 1.4 had 321.5 ps of insertion at SS, and
+its control registers came 19.9 ps earlier (266.0 ps).
 
 Balance your engines' trees to the budget reference column, since the port
 budgets count from the clock arrival at the register nearest the mean arrival
@@ -620,10 +628,10 @@ Scan
 
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]`` in mode ``shift``
 (``scan_en`` = 1), clocked from ``clk`` at up to 100 MHz. The scan flops have
-only an inverted output. In release 1.4 chains 0, 2 and 5 hold 1,251 flops
+only an inverted output. In release 1.5 chains 0, 2 and 5 hold 1,251 flops
 and the others 1,250. After the clock tree is built, the chains are cut from
 one depth-first walk of the tree, so that neighbours on a chain share a leaf
-buffer (8,900 of 9,995 links in release 1.4); chains 0, 2 and 5 invert from
+buffer (8,910 of 9,995 links in release 1.5); chains 0, 2 and 5 invert from
 ``scan_in`` to ``scan_out`` and the others do not (``make scan-shift`` on the
 release run's final netlist). Every chain starts and ends on a core register, so all ``scan_in`` and
 ``scan_out`` ports are timed on the core clock (``mds_pins.csv``). Release
@@ -636,9 +644,9 @@ sign-off modes hold it by case analysis, and the models and the hand-off
 constraints give it no arcs and no budget. Only the flow's SDC times its paths
 to the SE pins of the scan flops and clock gates and to the divider's gate,
 with an input budget of 2.5 ns of the 10 ns shift period on the shift clock.
-On the final database of the release run of 1.4 that budget left
-+4,906.9 ps of setup at SS and +19.3 ps of hold at FF over 9,995 flop
-endpoints, and at least +133.4 ps of hold at the 117 clock gates that it
-reaches (``make report-scan-enable`` on that database after the run,
-runs/signoff_release_1_4.rst). Give
+On the final database of the release run of 1.5 that budget left
++4,858.0 ps of setup at SS and +15.3 ps of hold at FF over 9,995 flop
+endpoints, and at least +147.7 ps of hold at the 117 clock gates that it
+reaches (``make report-scan-enable``'s script on that database,
+runs/signoff_release_1_5.rst). Give
 ``scan_en`` at most 2.5 ns from the shift clock's edge at the block's pin.

@@ -672,7 +672,11 @@ two first-level buffers near the die centre, from which the tree fans out. The
 that drive them are ``BUFx24``. Where three or more gates on one trunk net lie
 more than 60 um from its buffer, they move to a ``BUFx16f`` at their centre,
 because such a net reached 134 um and its far gates saw edges of 320 ps at FF,
-the slew limit. A register more than 50 um from the leaf buffer that drives it
+the slew limit. The control clock's gate never moves to such a buffer. In
+shift mode the AXI inputs count from the shift clock's mean arrival at the
+core registers and end at control registers behind that gate, and the flow's
+repair does not time those paths, so their hold rests on the control clock
+arriving early (runs/signoff_release_1_5.rst). A register more than 50 um from the leaf buffer that drives it
 gets, with its neighbours within 20 um, a ``BUFx4`` of its own on the leaf
 net: the builder's clusters under a gate had put two address flops 101 um from
 their leaf, with 86 ps edges against the 60 ps clock-pin limit. Early branches

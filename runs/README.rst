@@ -361,6 +361,40 @@ router's overflow on later rows.
      - 0
      - 0 from the router, no deck marker beyond a stock block's
      - 9,353 um2
+   * - First-row rule, development run at 9c71098, stopped after GDS
+       (`signoff_release_1_5.rst`_)
+     - GDS; sign-off's slack failed hold in shift mode, electrical and
+       clocks passed
+     - +13.6 ps, all clocks, modes and corners
+     - not read apart
+     - 0
+     - -24.9 ps (shift, FF, ``axi_bready`` to ``axi_bvalid``)
+     - 0
+     - 0 from the router
+     - not read
+   * - Release 1.5, uninterrupted ``make signoff`` at 3976093, second
+       attempt (`signoff_release_1_5.rst`_)
+     - SIGNOFF FAIL on slack alone, GDS, hand-off set, own checks 13 of 13
+     - +10.0 ps, all clocks, modes and corners
+     - not read apart
+     - 0
+     - -0.65 ps (shift, FF, ``axi_bready`` to ``axi_bvalid``)
+     - 0
+     - 0 from the router, no deck marker beyond a stock block's
+     - 9,394 um2
+   * - Release 1.5, third attempt at f9c5006, control gate three levels up
+       (`signoff_release_1_5.rst`_)
+     - sign-off's clocks failed (clock-pin slew 72.1 ps at TT), own
+       check-clocks failed (core skew 83.7 ps at SS); stopped in gate-level
+       simulation
+     - +11.4 ps, all clocks, modes and corners
+     - not read apart
+     - 0
+     - +5.3 ps
+     - 0
+     - 0 from the router, no deck marker beyond a stock block's
+     - 9,445 um2
+
 From the clock-tree rows on, clocks are propagated through the built tree, repair
 works at SS and FF in one session, and the hold column gives the worse of the two
 corners. The WNS column then gives the worst setup slack over all clocks, since
@@ -462,6 +496,7 @@ Records
 - `signoff_release_1_3.rst`_
 - `tile_boundary_hold.rst`_
 - `signoff_release_1_4.rst`_
+- `signoff_release_1_5.rst`_
 
 .. _pdn_stacked_vias.rst: pdn_stacked_vias.rst
 .. _scan_enable_timing.rst: scan_enable_timing.rst
@@ -488,6 +523,7 @@ Records
 .. _signoff_release_1_2.rst: signoff_release_1_2.rst
 .. _signoff_release_1_3.rst: signoff_release_1_3.rst
 .. _signoff_release_1_4.rst: signoff_release_1_4.rst
+.. _signoff_release_1_5.rst: signoff_release_1_5.rst
 .. _tile_boundary_hold.rst: tile_boundary_hold.rst
 .. _route_repeat.rst: route_repeat.rst
 .. _eco_slot_full.rst: eco_slot_full.rst

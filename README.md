@@ -10,18 +10,16 @@ yield-approved cell list, with ten 256x128 SRAM macros.
 
 ![Routed design](runs/routed_small.png)
 
-Release 1.4 is the current design. It holds a publishing row of the row
-scheduler until its slot can take the set, so that the superblock bound of
-3,200 cycles holds at every tile boundary that the bench tries (2,987 cycles at
-most over 233 tiles),
-and lays the block out again with a clock tree on SLVT buffers. One
-uninterrupted `make signoff` in a fresh clone at commit d05f540 ended in
-`SIGNOFF PASS` (28 passed), and the own checks passed 13 of 13, in 8,890 s
-(runs/signoff_release_1_4.rst). The block is signed off in release 1.4.
-Releases 1.0 to 1.3 miss the superblock bound at a tile boundary into a
-one-column tile (release 1.3 listed it), and every release, 1.4 included,
-has the above-context fault across a short one-column tile that the slot
-model finds (Release 1.4, open items).
+Release 1.5 is the current design. Its row scheduler starts a tile's first
+row only behind every row of an earlier tile that is still running, which
+mends an above-context fault of releases 1.0 to 1.4 after a narrow tile, and
+the block is laid out again. One uninterrupted `make signoff` in a fresh clone
+at commit 3976093 ended in `SIGNOFF FAIL` in 9,100 s: 27 checks passed, and
+`slack` failed on one hold path in shift mode at FF by 0.65 ps (`axi_bready`
+to `axi_bvalid`). The own checks passed 13 of 13 (runs/signoff_release_1_5.rst).
+Release 1.5 is therefore not signed off, and the miss stands in
+`signoff/pending`. Release 1.4 (d05f540) is the last signed-off release, and
+releases 1.0 to 1.4 have the above-context fault (Release 1.5).
 
 ## Releases
 
@@ -32,6 +30,7 @@ model finds (Release 1.4, open items).
 | 1.2 | c460ff5 | signed off, `SIGNOFF PASS` on `mds` and `mds_eco`, own checks 13 of 13 and 16 of 16 (runs/signoff_release_1_2.rst) | `git checkout c460ff5`, link `build/` to an empty folder, `make signoff`: it builds release 1.1's database, the ECO and both hand-off sets; release 1.2's set is `build/eco/handoff/` |
 | 1.3 | 2c5e304 | not signed off, `SIGNOFF OPEN` with one pending goal, own checks 13 of 13 (runs/signoff_release_1_3.rst) | `git checkout 2c5e304`, link `build/` to an empty folder, `make signoff`; the hand-off set is `build/handoff/` |
 | 1.4 | d05f540 | signed off, `SIGNOFF PASS`, own checks 13 of 13 (runs/signoff_release_1_4.rst) | `git checkout d05f540`, link `build/` to an empty folder, `make signoff`; the hand-off set is `build/handoff/` |
+| 1.5 | 3976093 | not signed off, `SIGNOFF FAIL` on one shift-mode hold path (-0.65 ps at FF), own checks 13 of 13 (runs/signoff_release_1_5.rst) | `git checkout 3976093`, link `build/` to an empty folder, `make signoff`; the hand-off set is `build/handoff/` |
 
 On main, `rtl/` and `tb/` are still those of 0fb1192. Every change since is
 a patch in `eco/`, which `make eco-copy` applies in order to a copy of the
@@ -44,43 +43,43 @@ run at commit c460ff5.
 ## Targets and results
 
 Each release's figures come from its one uninterrupted `make signoff` in a
-fresh clone with an empty `build/`: release 1.4 at commit d05f540
-(runs/signoff_release_1_4.rst), release 1.3 at commit 2c5e304
-(runs/signoff_release_1_3.rst) and release 1.2 at commit c460ff5
-(runs/signoff_release_1_2.rst). Release 1.1's are in
-runs/signoff_release_1_1.rst and release 1.0's in
+fresh clone with an empty `build/`: release 1.5 at commit 3976093
+(runs/signoff_release_1_5.rst), release 1.4 at commit d05f540
+(runs/signoff_release_1_4.rst) and release 1.3 at commit 2c5e304
+(runs/signoff_release_1_3.rst). Earlier releases' figures are in
+runs/signoff_release_1_2.rst, runs/signoff_release_1_1.rst and
 runs/signoff_uninterrupted.rst. Bench figures are the same in every build of
 a release, because the bench runs from fixed seeds.
 
-| Target | Limit | Release 1.4 | Release 1.3 | Release 1.2 |
-|---|---|---|---|---|
-| Superblock of 512 updates (bench `test=worst`) | 3,200 cycles | 2,987 over 233 tiles, every width into every width and short one-column tiles | **3,614, missed** at a boundary from a tile 8 wide into a one-column tile; 2,987 at every other boundary and 2,831 inside a tile | 2,831, one 8 x 5 tile only |
-| Block interval, steady state, tiles 8 wide (bench `test=workload`) | 800 cycles | 693, with 512 two-word updates in every superblock | 691, with 512 two-word updates in every superblock | 352, with 120 to 360 updates a superblock |
-| Setup, both modes, SS, TT and FF, routed | 0 ps | +17.3 ps (func, SS, `u_unit1` `average_half` to a lane's `stage1_shift`) | +13.0 ps (func, SS, `u_unit2` `bypass` to `pending_data`) | +23.5 ps (func, SS) |
-| Hold, both modes, SS, TT and FF, routed | 0 ps | +7.7 ps (shift, FF, input port `e3_actx_wr_data[76]`; func +8.7 ps) | +8.1 ps (func and shift, FF, `pub_data` to `u_slot2` `relay_data`) | +3.1 ps (func, FF, input port `e0_actx_wr_data[69]`) |
-| Hold at the RAM inputs, FF | 20 ps (goal of 1.1) | **+18.8 ps, goal missed** | **+16.4 ps, goal missed** | +24.1 ps |
-| Hold buffers in the final database | 7,000 (goal of 1.1) | 6,766 | **7,923, goal missed** | 6,582 |
-| Core clock insertion, SS | 350 ps | 321.5 ps | 348.3 ps | 340.9 ps |
-| Control clock insertion, SS | 420 ps | 266.0 ps | 294.4 ps | 293.1 ps |
-| Skew, core and control, SS, TT, FF | 80 ps | 72.7 ps (core, SS, RAM pins included), 14.1 ps (control, SS) | 72.2 ps (core, FF, RAM pins included), 9.7 ps (control, SS) | 64.2 ps, 8.7 ps |
-| Static IR drop per rail | 2% | 0.89% VDD, 0.92% VSS | 1.41% VDD, 1.33% VSS | 0.65%, 0.62% |
+| Target | Limit | Release 1.5 | Release 1.4 | Release 1.3 |
+| --- | --- | --- | --- | --- |
+| Superblock of 512 updates (bench `test=worst`) | 3,200 cycles | 2,987 over 233 tiles, every width into every width and short one-column tiles | 2,987 over 233 tiles, every width into every width and short one-column tiles | **3,614, missed** at a boundary from a tile 8 wide into a one-column tile; 2,987 at every other boundary and 2,831 inside a tile |
+| Block interval, steady state, tiles 8 wide (bench `test=workload`) | 800 cycles | 693, with 512 two-word updates in every superblock | 693, with 512 two-word updates in every superblock | 691, with 512 two-word updates in every superblock |
+| Setup, both modes, SS, TT and FF, routed | 0 ps | +10.0 ps (func, SS, input port `fctx_valid` to `u_fctx` `word_count`) | +17.3 ps (func, SS, `u_unit1` `average_half` to a lane's `stage1_shift`) | +13.0 ps (func, SS, `u_unit2` `bypass` to `pending_data`) |
+| Hold, both modes, SS, TT and FF, routed | 0 ps | **-0.65 ps, missed** (shift, FF, input port `axi_bready` to `axi_bvalid`); func +9.9 ps | +7.7 ps (shift, FF, input port `e3_actx_wr_data[76]`; func +8.7 ps) | +8.1 ps (func and shift, FF, `pub_data` to `u_slot2` `relay_data`) |
+| Hold at the RAM inputs, FF | 20 ps (goal of 1.1) | +24.4 ps | **+18.8 ps, goal missed** | **+16.4 ps, goal missed** |
+| Hold buffers in the final database | 7,000 (goal of 1.1) | 6,487 | 6,766 | **7,923, goal missed** |
+| Core clock insertion, SS | 350 ps | 317.9 ps | 321.5 ps | 348.3 ps |
+| Control clock insertion, SS | 420 ps | 285.9 ps | 266.0 ps | 294.4 ps |
+| Skew, core and control, SS, TT, FF | 80 ps | 70.4 ps (core, SS, RAM pins included), 11.0 ps (control, SS) | 72.7 ps (core, SS, RAM pins included), 14.1 ps (control, SS) | 72.2 ps (core, FF, RAM pins included), 9.7 ps (control, SS) |
+| Static IR drop per rail | 2% | 1.11% VDD, 1.06% VSS | 0.89% VDD, 0.92% VSS | 1.41% VDD, 1.33% VSS |
 | DRC | no marker beyond a stock block's | none | none | none |
 | LVS, routing, equivalence, slew, gate-level simulation | clean | clean | clean | clean |
-| Die area, outline | 42,000 um2 | 41,664 um2 (203.04 x 205.20 um) | 41,575 um2 (202.61 x 205.20 um) | 41,752 um2 (203.47 x 205.20 um) |
+| Die area, outline | 42,000 um2 | 41,752 um2 (203.47 x 205.20 um) | 41,664 um2 (203.04 x 205.20 um) | 41,575 um2 (202.61 x 205.20 um) |
 | Starting utilization | 53% | 53% | 53% | 53% |
 | Banned cell instances | 0 | 0 | 0 | 0 |
-| SLVT share | 32% of cells | 6.9% | 4.3% | 4.6% |
-| Cells (no fill, tap, decap) | about 50,000 | 67,748 final, 58,654 placed, 54,863 synthesized | 68,611 final, 58,720 placed, 54,684 synthesized | 67,513 final (37 added by the ECO) |
-| Cell area |  | 9,353 um2 | 9,395 um2 | 9,369 um2 |
+| SLVT share | 32% of cells | 6.5% | 6.9% | 4.3% |
+| Cells (no fill, tap, decap) | about 50,000 | 67,937 final, 59,222 placed, 55,212 synthesized | 67,748 final, 58,654 placed, 54,863 synthesized | 68,611 final, 58,720 placed, 54,684 synthesized |
+| Cell area |  | 9,394 um2 | 9,353 um2 | 9,395 um2 |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% |
 | Mutants caught, all and control | 85%, 70% | 93% (28 of 30), 100% (20 of 20) | 93% (28 of 30), 100% (20 of 20) | 93% (28 of 30), 100% (20 of 20) |
-| Average power, sustained workload, TT |  | 79.6 mW, 63.0 mW of it in the RAMs | 78.2 mW, 63.0 mW of it in the RAMs | 77.8 mW |
-| Hand-off constraints against sign-off's port slacks | 0.1 ps | 3,803 to 3,811 ports a mode and corner, passed | 3,805 to 3,811 ports a mode and corner, passed | 3,805 to 3,811 ports a mode and corner, passed |
-| Hand-off models against sign-off's port slacks | never kinder (0.05 ps), 1 ps below | 3,802 to 3,810 ports a mode and corner, passed | 3,804 to 3,810 ports a mode and corner, passed | 3,804 to 3,810 ports a mode and corner, passed |
+| Average power, sustained workload, TT |  | 79.5 mW, 63.0 mW of it in the RAMs | 79.6 mW, 63.0 mW of it in the RAMs | 78.2 mW, 63.0 mW of it in the RAMs |
+| Hand-off constraints against sign-off's port slacks | 0.1 ps | 3,808 to 3,811 ports a mode and corner, passed | 3,803 to 3,811 ports a mode and corner, passed | 3,805 to 3,811 ports a mode and corner, passed |
+| Hand-off models against sign-off's port slacks | never kinder (0.05 ps), 1 ps below | 3,807 to 3,810 ports a mode and corner, passed | 3,802 to 3,810 ports a mode and corner, passed | 3,804 to 3,810 ports a mode and corner, passed |
 
-Core setup after placement with an ideal clock was -42.7 ps against a floor of
--62 ps, and control +507.5 ps against -125 ps (`make place`, release run of
-1.4).
+Core setup after placement with an ideal clock was -37.3 ps against a floor of
+-62 ps, and control +485.6 ps against -125 ps (`make place`, release run of
+1.5).
 
 With tiles narrower than 8 columns the block interval exceeds 800 cycles
 at 512 two-word updates in every superblock (805 cycles at 7 columns), as
@@ -92,6 +91,81 @@ and the IR drop are estimates. The block is 36% over the planned
 `LANES` at its minimum of 4 (doc/plan.rst, Size and LANES). The synthesized
 netlist holds 54,863 cells, and sign-off's size check allows 1.5 times the
 planned 50,000 there.
+
+## Release 1.5
+
+Release 1.5 is commit 3976093. It changes the start rule of the row
+scheduler, as patches applied by `make eco-copy` like the others, and lays
+the block out again:
+
+- `eco/earlier_rows_rtl.patch`: a tile's first row starts a superblock only
+  once every row of an earlier tile that is still running has finished
+  column min(c+1, W'-1), W' being that row's tile width (doc/interface.rst,
+  Tiles and the row scheduler; doc/plan.rst, Slot protocol and scheduling).
+  Releases 1.0 to 1.4 checked only the row before it. After a narrow tile of
+  one or two rows, rows of the tile before it still run on other units, and
+  the new tile's first row passed them and wrote over above context that
+  they still read, or was written over by them (8 x 1, 1 x 1, then 8 x 2, or
+  8 x 2, 2 x 1, then 8 x 2). The rule adds no flop.
+- `eco/earlier_rows_tb.patch`: `test=edges` runs those chains with engines
+  that read the above context of their column and the next after `eN_start`
+  and write their own column before `eN_done`, and holds chosen superblocks.
+  A read of row r > 0 must return the same tile's row r-1, and no earlier
+  tile may write over a later tile's word. In every run, each first-row start
+  must follow the rows of earlier tiles. The planted fault
+  `tests/faults/first_row_previous_only.patch`, the old rule, fails
+  `test=edges`, and sign-off's `faults` check repeats it.
+- The slot model takes the same rule: `make model` passes every run,
+  `slot_ring_tile_gap` among them (571,232 states), and
+  `slot_ring_previous_only`, with the old rule, must break the above
+  context. The `model` row leaves `signoff/pending`.
+- Clock tree (`flow/cts.tcl`): the split of far clock gates onto a buffer of
+  their own leaves the control clock's gate on its trunk net. In the first
+  layout of the new RTL the split moved that gate, the control tree came
+  52 ps later at SS, and sign-off's shift mode missed hold by up to 24.9 ps
+  at FF on 40 paths from the AXI inputs into control registers. With the
+  gate kept on its trunk net, one of them still misses by 0.65 ps.
+
+The release run (runs/signoff_release_1_5.rst) synthesized 55,212 cells
+with 10,003 flops, routed with 0 violations, and its repair after routing read
+the latest register at 317.8 ps at SS. `signoff run` ended in `SIGNOFF FAIL`,
+27 passed and `slack` failed: hold in shift mode at FF is -0.65 ps on
+`axi_bready` to `axi_bvalid`, 1 of 21,500 endpoints. That input counts from the
+shift clock's mean arrival at the core registers and ends at a control
+register, a path that the flow's repair does not time. Its `lock` check was
+not applicable in a clone with no lock beside it, and passed 3 of 3 in the
+project's folder on the same testbench and limits. The own checks passed 13 of 13, the hand-off
+read-backs among them. The gate-level run took 3,931 s of the command's time.
+A further attempt at f9c5006, with the control clock gate three levels up,
+met that hold (+14.4 ps) but missed the core skew cap (83.7 ps at SS) and
+sign-off's clock-pin slew at TT (72.1 ps against 60 ps), so main keeps the
+flow of 3976093.
+
+The new layout changes every hand-off file (doc/integration.rst, Release
+1.5).
+
+Open in release 1.5:
+
+- Hold in shift mode at FF misses by 0.65 ps on `axi_bready` to `axi_bvalid`
+  (`mds:slack:hold/shift/FF` in `signoff/pending`). The flow's repair does not
+  time the shift-mode paths from the data inputs into the control registers,
+  because in the flow's constraints the shift clock stops at the control
+  clock gate, so their hold rests on the control tree's arrival. A second
+  generated clock on the gate's output, tried on the development run's
+  database, mixed the corners in the repair's session and was not kept, and
+  a higher control gate (f9c5006) broke the core skew cap
+  (runs/signoff_release_1_5.rst).
+- The new bench cases count a column of an earlier row as finished at its
+  `eN_done`, while the scheduler counts it at the unit's done, which follows
+  the publish, so a start between the two would go unseen. The chains 5 x 3, 1 x 1, 5 x 3 and 7 x 2,
+  1 x 1, 6 x 3 are not in the bench, and the cases run with `LANES` = 4 only.
+- No bench run measures the interval of one-column tiles, and the hold has no
+  port-level bound that a testbench could check (doc/design_review.rst,
+  rows P and Q).
+- Every other item open for release 1.3 below stays open, except the
+  superblock bound, the hold-buffer goal, the `ctrl_phase` sentence and the
+  Context readback citation, which release 1.4 closed. The RAM-input hold
+  goal of 20 ps, missed in releases 1.3 and 1.4, is met (+24.4 ps at FF).
 
 ## Release 1.4
 
@@ -153,11 +227,12 @@ Open in release 1.4:
 - Core skew leaves 7.3 ps to the 80 ps cap at SS (72.7 ps), set by two
   registers: `u_actx/write_addr[2]`, on a local buffer, at 321.5 ps and
   `u_slot2/u_slot_ram/wdata[81]` at 248.8 ps.
-- `make model` fails on `slot_ring_tile_gap`, a fault of every release: after
-  a one-column tile of one or two rows, the next tile's first row follows
-  only that tile's last row, so it can pass a row of the tile before and
-  overwrite above context that the row still reads (doc/design_review.rst,
-  row R). It stands in `signoff/pending` under `model`.
+- `make model` fails on `slot_ring_tile_gap`, a fault of releases 1.0 to 1.4
+  that release 1.5 mends: after a narrow tile of one or two rows, the next
+  tile's first row followed only that tile's last row, so it could pass a row
+  of the tile before and overwrite above context that the row still read
+  (doc/design_review.rst, row R). Release 1.4 listed it in `signoff/pending`
+  under `model`.
 - No bench run measures the interval of one-column tiles, and the hold has no
   port-level bound that a testbench could check (doc/design_review.rst,
   rows P and Q).
@@ -420,7 +495,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` needs the Debian package
 | `make route`, `make gds` | Clock tree, repair, routing, repair after routing, fill, final netlist and GDS. |
 | `make views`, `make check-views` | The abstract and the timing models of each corner, and their read-back. |
 | `make handoff`, `make check-handoff` | The hand-off set, and its read-back with flat timing at each corner. |
-| `make signoff` | The stages to GDS, the hand-off set, the sign-off command and the own checks on the final database. The release run of 1.4 took 8,890 s on 8 threads (runs/signoff_release_1_4.rst), of which the sign-off command's gate-level run of `test=worst`'s 3.4 million cycles took about an hour; release 1.3's took 5,164 s. Earlier release runs took from 4,965 to 12,162 s for the same stages, depending on the machine, and release 1.2's, which also built its ECO, 17,300 s. It needs up to 30 GB of memory during the repair after routing and 14 GB in each route. |
+| `make signoff` | The stages to GDS, the hand-off set, the sign-off command and the own checks on the final database. The release run of 1.5 took 9,100 s on 8 threads beside another run (runs/signoff_release_1_5.rst), and that of 1.4 8,890 s, of which the sign-off command's gate-level run of `test=worst`'s 3.4 million cycles took about an hour; release 1.3's took 5,164 s. Earlier release runs took from 4,965 to 12,162 s for the same stages, depending on the machine, and release 1.2's, which also built its ECO, 17,300 s. It needs up to 30 GB of memory during the repair after routing and 14 GB in each route. |
 | `make report-scan-enable` | The slack of `scan_en` on the flow's constraints at SS and FF, which no sign-off mode times. |
 | `make check-cells`, `make count-cells`, `make check-clocks`, `make scan-shift` | Own checks: banned cells and SLVT share, cell count by class, insertion delay and skew, scan shift. |
 
