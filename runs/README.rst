@@ -361,7 +361,7 @@ router's overflow on later rows.
      - 0
      - 0 from the router, no deck marker beyond a stock block's
      - 9,353 um2
-   * - First-row rule, development run at 9c71098, stopped after GDS
+   * - First-row rule, development run at 1e3d7bb, stopped after GDS
        (`signoff_release_1_5.rst`_)
      - GDS; sign-off's slack failed hold in shift mode, electrical and
        clocks passed

@@ -8,11 +8,11 @@ clone with an empty ``build/`` on 8 threads. The second attempt, at 3976093,
 is release 1.5. It is not signed off: sign-off failed one hold path in shift
 mode by 0.65 ps.
 
-Development run at 9c71098
+Development run at 1e3d7bb
 --------------------------
 
 The run started at 02:53 UTC at the commit that added the rule, before the
-testbench cases (commit 1e3d7bb, the same RTL). Synthesis gave 55,212 cells
+testbench cases, with the same RTL as the attempts below. Synthesis gave 55,212 cells
 against 54,863 in release 1.4, with the same 10,003 flops: the rule is
 comparators alone. The flow read:
 
@@ -84,12 +84,13 @@ wrote its views, still failed by a fraction of a picosecond:
    FAIL  slack        35 of 36 items passed, 275 s
            fail hold/shift/FF: -0.000652 ns (at least 0), axi_bready to axi_bvalid$_SDFF_PP0_/D; 1 of 21500 endpoints miss, by 0.000652 ns in all
 
-The gate, now far from its trunk buffer on a long wire, gets a slow edge, so
-the control tree gained 33 ps at FF rather than the 64 ps of release 1.4's
-placement. The tree stage now raises the control clock gate three levels
-rather than two in commit f9c5006, which skips one trunk buffer. The tree
-stage alone, run on this attempt's placed database, gave the capture clock
-at ``axi_bvalid`` 32.8 ps earlier at FF on placement wires:
+Off the split buffer the control tree came about 33 ps earlier at FF than in
+the development run, but the gate lies far from its trunk buffer on a long
+wire and gets a slow edge, and in release 1.4's placement its ``GCLK`` came
+64 ps earlier than in the development run. Commit f9c5006 then raised the
+control clock gate three levels rather than two, which skips one trunk
+buffer. The tree stage alone, run on this attempt's placed database, gave the
+capture clock at ``axi_bvalid`` 32.8 ps earlier at FF on placement wires:
 
 .. code-block:: text
 
@@ -162,8 +163,8 @@ now with the gate's load, feeds the trunk above the latest registers:
    eco: rerouted: FF worst setup 286.3 ps, hold 6.0 ps, shift-mode hold 6.0 ps (u_actx/write_data[440]$_DFFE_PP_/D)
    finish: 68563 cells, cell area 9445 um2, SLVT 4441 (6.5%)
 
-Sign-off's slack passed (setup +11.4 ps, hold +5.3 ps, the AXI inputs
-+14.4 ps in shift mode at FF), but its clocks check failed clock-pin slew at
+Sign-off's slack passed (setup +11.4 ps, hold +5.3 ps, the AXI ports at
++14.4 ps or more in shift mode at FF), but its clocks check failed clock-pin slew at
 TT, and the own check of the clock tree failed core skew at SS:
 
 .. code-block:: text
@@ -190,7 +191,7 @@ Before and after
      - Third attempt
    * - Commit
      - d05f540
-     - 9c71098
+     - 1e3d7bb
      - 3976093 (release 1.5)
      - f9c5006
    * - Control clock gate
@@ -228,7 +229,7 @@ Before and after
      - passed
      - passed
      - **72.1 ps** (limit 60)
-   * - AXI inputs, shift, FF hold
+   * - AXI ports, shift, FF, worst hold
      - +19.8 ps
      - -24.9 ps
      - -0.65 ps

@@ -137,7 +137,7 @@ not applicable in a clone with no lock beside it, and passed 3 of 3 in the
 project's folder on the same testbench and limits. The own checks passed 13 of 13, the hand-off
 read-backs among them. The gate-level run took 3,931 s of the command's time.
 A further attempt at f9c5006, with the control clock gate three levels up,
-met that hold (+14.4 ps) but missed the core skew cap (83.7 ps at SS) and
+met that hold (the AXI ports at +14.4 ps or more) but missed the core skew cap (83.7 ps at SS) and
 sign-off's clock-pin slew at TT (72.1 ps against 60 ps), so main keeps the
 flow of 3976093.
 
