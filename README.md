@@ -495,7 +495,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` needs the Debian package
 | `make route`, `make gds` | Clock tree, repair, routing, repair after routing, fill, final netlist and GDS. |
 | `make views`, `make check-views` | The abstract and the timing models of each corner, and their read-back. |
 | `make handoff`, `make check-handoff` | The hand-off set, and its read-back with flat timing at each corner. |
-| `make signoff` | The stages to GDS, the hand-off set, the sign-off command and the own checks on the final database. The release run of 1.5 took 9,100 s on 8 threads beside another run (runs/signoff_release_1_5.rst), and that of 1.4 8,890 s, of which the sign-off command's gate-level run of `test=worst`'s 3.4 million cycles took about an hour; release 1.3's took 5,164 s. Earlier release runs took from 4,965 to 12,162 s for the same stages, depending on the machine, and release 1.2's, which also built its ECO, 17,300 s. It needs up to 30 GB of memory during the repair after routing and 14 GB in each route. |
+| `make signoff` | The stages to GDS, the hand-off set, the sign-off command and the own checks on the final database. The release run of 1.5 took 9,100 s on 8 threads, partly beside another run (runs/signoff_release_1_5.rst), and that of 1.4 8,890 s. In each, the sign-off command's gate-level run of `test=worst`'s 3.4 million cycles took about an hour. Release 1.3's took 5,164 s. Earlier release runs took from 4,965 to 12,162 s for the same stages, depending on the machine, and release 1.2's, which also built its ECO, 17,300 s. It needs up to 30 GB of memory during the repair after routing and 14 GB in each route. |
 | `make report-scan-enable` | The slack of `scan_en` on the flow's constraints at SS and FF, which no sign-off mode times. |
 | `make check-cells`, `make count-cells`, `make check-clocks`, `make scan-shift` | Own checks: banned cells and SLVT share, cell count by class, insertion delay and skew, scan shift. |
 
