@@ -132,6 +132,111 @@ for {set round 0} {$round < 4} {incr round} {
   if {!$added} break
 }
 
+# Bring the register clock pins within the clock-pin slew limit at TT
+# The router gives the tree's leaf nets the signal layers. Where the tree
+# builder leaves a leaf buffer on the other side of a RAM from its registers,
+# the leaf's wire runs round the RAM on M3 and M4, and the registers at its end
+# see edges of about 100 ps at TT against sign-off's limit of 60 ps. Each net
+# with a register or RAM clock pin over 50 ps at TT on the extracted wires has
+# its buffer moved to the centre of its loads where that brings the farthest
+# load closer; otherwise its slow pins get a BUFx4 at their centre. The moved
+# or added cell is legalized and its nets are routed again below, and the
+# repair that follows times the new clock arrivals.
+proc tt_clock_slews {} {
+  set scene [list [sta::find_scene TT]]
+  set found {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    set slew 0
+    foreach edge {rise fall} {
+      set slew [expr {max($slew, [sta::Vertex_slew_scenes_string $vertex $edge $scene max 0 3])}]
+    }
+    dict set found $pin $slew
+  }
+  return $found
+}
+proc report_tt_clock_slew {label} {
+  set worst 0
+  set worst_pin ""
+  set over 0
+  dict for {pin slew} [tt_clock_slews] {
+    if {$slew > 60} { incr over }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts [format "%s: clock-pin slew at TT at most %.1f ps (%s), %d pins over 60 ps" $label $worst $worst_pin $over]
+}
+proc load_box {iterms} {
+  set x0 1e18
+  set y0 1e18
+  set x1 -1e18
+  set y1 -1e18
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set x0 [expr {min($x0, $x)}]
+    set y0 [expr {min($y0, $y)}]
+    set x1 [expr {max($x1, $x)}]
+    set y1 [expr {max($y1, $y)}]
+  }
+  return [list $x0 $y0 $x1 $y1]
+}
+proc farthest {x y iterms} {
+  set far 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] lx ly
+    set far [expr {max($far, abs($lx - $x) + abs($ly - $y))}]
+  }
+  return $far
+}
+report_tt_clock_slew "eco: extracted"
+set slow_nets {}
+dict for {pin slew} [tt_clock_slews] {
+  if {$slew <= 50} continue
+  dict lappend slow_nets [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+  puts [format "eco: %s at %.1f ps at TT" [get_full_name $pin] $slew]
+}
+set clock_slew_pads 0
+dict for {name slow} $slow_nets {
+  set net [$block findNet $name]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  set moved 0
+  if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+    lassign [load_box $loads] x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2}]
+    set y [expr {($y0 + $y1) / 2}]
+    lassign [$driver getLocation] dx dy
+    if {[farthest $x $y $loads] < [farthest $dx $dy $loads]} {
+      $driver setLocation $x $y
+      set moved 1
+      puts [format "eco: %s moved %.1f um to the centre of the %d loads of %s" [$driver getName] \
+        [expr {(abs($x - $dx) + abs($y - $dy)) / double([$block getDbUnitsPerMicron])}] [llength $loads] $name]
+    }
+  }
+  if {!$moved} {
+    incr clock_slew_pads
+    set iterms {}
+    foreach pin $slow {
+      lappend iterms [sta::sta_to_db_pin $pin]
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $slow \
+      -buffer_name eco_clock_slew_$clock_slew_pads -net_name eco_clock_slew_net_$clock_slew_pads
+    lassign [load_box $iterms] x0 y0 x1 y1
+    [$block findInst eco_clock_slew_$clock_slew_pads] setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+    puts "eco: [llength $slow] clock pins of $name get eco_clock_slew_$clock_slew_pads"
+  }
+}
+puts "eco: [dict size $slow_nets] clock nets over 50 ps at TT, $clock_slew_pads buffered"
+
 # Give every load of the tie-low cell its own tie
 # Synthesis maps a single tie-low cell for the whole design. Its net to the 103
 # constant loads (cost bits 15:13 and a few flops) reaches 351 ps of slew.
@@ -498,3 +603,4 @@ foreach corner $corners {
 # Time the final wires
 report_stage_slack "eco: rerouted" $corners
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_tt_clock_slew "eco: rerouted"
