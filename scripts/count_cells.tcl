@@ -24,15 +24,17 @@ proc value_of {table key fallback} {
 # Classify an instance
 # The master decides the class. Buffers and inverters take their class from the
 # instance name, which tells which stage inserted them: the tree builder and
-# cts.tcl (clkbuf_, clkinv_, clkload), hold repair (hold<n>, and eco_hold_ from
+# cts.tcl (clkbuf_, clkinv_, clkload), the clock pads and moves of eco.tcl
+# (eco_ram_clock_, eco_clock_slew_), hold repair (hold<n>, and eco_hold_ from
 # eco.tcl), and every other resizer step (timing-driven placement makes place<n>,
 # repair_design wire<n> and load_slew<n>, buffer_ports input<n> and output<n>,
-# repair_timing rebuffer<n> and split<n>). A buffer or inverter with a synthesis
+# repair_timing rebuffer<n> and split<n>). The resizer can also give a cell
+# the bare name with no number (split). A buffer or inverter with a synthesis
 # name (_<n>_), or one that release 1.2's ECO adds as logic (eco_ but not
 # eco_hold_), is netlist logic. Any other name, and any master outside the ASAP7
 # families below, leaves the instance without a class.
 set logic_families {^(A2O1A1I|A2O1A1O1I|O2A1O1I|AO|AOI|OA|OAI|AND|NAND|OR|NOR|XOR|XNOR|MAJ|MAJI|FA|HA)\d*x}
-set repair_names {^(place|wire|load_slew|max_cap|max_length|fanout|split|rebuffer|input|output)\d+$}
+set repair_names {^(place|wire|load_slew|max_cap|max_length|fanout|split|rebuffer|input|output)\d*$}
 proc cell_class {inst} {
   global logic_families repair_names
   set master [$inst getMaster]
@@ -51,7 +53,7 @@ proc cell_class {inst} {
     {^ICG} { return clock_gate }
   }
   if {[regexp {^(BUF|HB|INV|CKINV)} $cell]} {
-    if {[regexp {^clk(buf|inv|load)_} $name]} { return clock_tree }
+    if {[regexp {^(clk(buf|inv|load)_|eco_ram_clock_|eco_clock_slew_)} $name]} { return clock_tree }
     if {[regexp {^(hold\d+$|eco_hold_)} $name]} { return hold }
     if {[regexp $repair_names $name]} { return repair }
     if {[regexp {^_\d+_$} $name]} { return logic }
