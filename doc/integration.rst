@@ -6,11 +6,110 @@ and the cloud transcoder carries eight of them. This page gives you what the
 chip must provide around it: the views, placement, clock, port timing, power
 and scan. The port behaviour is in doc/interface.rst and the structure in
 doc/plan.rst. The files and checks below are those that ``make handoff`` builds
-into ``build/handoff/``. Figures marked as release 1.5's come from its
-uninterrupted ``make signoff`` at commit 3976093
+into ``build/handoff/``. Figures marked as release 1.6's come from its
+uninterrupted ``make signoff`` at adac99e, the first run of release 1.6, whose flow is that of commit 3801ba8 (runs/signoff_release_1_6.rst), and
+those marked as release 1.5's from its run at commit 3976093
 (runs/signoff_release_1_5.rst). Every other figure comes from release 1.1's at
-commit 0fb1192 (runs/signoff_release_1_1.rst), and release 1.5's value is in
+commit 0fb1192 (runs/signoff_release_1_1.rst), and release 1.6's value is in
 its run record.
+
+Release 1.6
+-----------
+
+Release 1.6 keeps release 1.5's RTL, ports, pin order, registers, clocks,
+modes and outline (203.472 um by 205.200 um), and ``ID`` still reads version
+2. Only the layout changes: the repair after routing moves one leaf buffer
+of the above-context store's write registers across ``u_slot3``'s RAM to the
+centre of its registers, so that every register clock pin stays within
+sign-off's 60 ps of slew at TT, and routes the block again. Every file of the
+hand-off set changes: replace all of release 1.5's files. The pins keep their
+edges, layers and order, and the core tree and the control clock arrive
+about 4 to 6 ps earlier at SS than in release 1.5 (Clock and reset).
+
+Release 1.6's worst port slacks, from sign-off's slack tables of its release
+run, read by ``scripts/timing_summary.py``:
+
+.. list-table:: Worst port slack by interface, setup / hold (ps), release 1.6
+   :header-rows: 1
+
+   * - Ports
+     - func SS
+     - func TT
+     - func FF
+     - shift SS
+     - shift TT
+     - shift FF
+   * - ``axi_*``
+     - 940.0 / 59.0
+     - 1013.6 / 36.9
+     - 1055.5 / 21.3
+     - 7236.2 / 34.4
+     - 7294.8 / 19.4
+     - 7324.9 / 6.2
+   * - ``ctrl_phase``
+     - 594.4 / 134.6
+     - 647.8 / 96.5
+     - 678.6 / 71.8
+     - 7284.3 / 134.7
+     - 7336.7 / 95.7
+     - 7368.4 / 71.9
+   * - ``e0_*``
+     - 213.6 / 33.9
+     - 349.0 / 26.8
+     - 425.3 / 16.7
+     - 6903.7 / 33.8
+     - 7040.1 / 27.6
+     - 7115.5 / 16.7
+   * - ``e1_*``
+     - 220.8 / 26.2
+     - 383.7 / 25.0
+     - 475.2 / 18.8
+     - 6910.7 / 26.1
+     - 7072.7 / 25.8
+     - 7165.3 / 18.8
+   * - ``e2_*``
+     - 148.0 / 31.4
+     - 327.2 / 24.8
+     - 428.1 / 17.9
+     - 6837.9 / 31.3
+     - 7016.2 / 25.7
+     - 7118.0 / 17.8
+   * - ``e3_*``
+     - 163.4 / 27.9
+     - 349.6 / 17.4
+     - 445.7 / 6.1
+     - 6853.3 / 27.8
+     - 7038.5 / 18.2
+     - 7135.6 / 6.0
+   * - ``fctx_*``
+     - 12.0 / 100.0
+     - 178.2 / 55.8
+     - 268.1 / 23.3
+     - 6942.1 / 99.9
+     - 7109.3 / 56.7
+     - 7198.3 / 23.3
+   * - ``rst_n``
+     - 1203.2 / none
+     - 1217.8 / none
+     - 1224.9 / none
+     - 1203.2 / none
+     - 1217.8 / none
+     - 1224.9 / none
+   * - ``scan_*``
+     - 328.1 / 42.2
+     - 458.7 / 31.0
+     - 529.0 / 23.3
+     - 7058.2 / 42.1
+     - 7189.8 / 31.9
+     - 7255.9 / 23.3
+
+The ``rst_n`` port is timed by a maximum delay alone and has no hold check.
+Every hold slack at the ports is positive: the smallest is +6.0 ps at
+``e3_actx_wr_data[35]`` in shift mode at FF (+6.1 ps in func mode), and
+``axi_bready`` to the control register ``axi_bvalid``, which missed by
+0.65 ps in release 1.5, reads +6.2 ps in shift mode at FF. The flow's repair
+does not time the shift-mode paths from the AXI inputs into the control
+registers, so that slack comes from the tree as built.
 
 Release 1.5
 -----------
@@ -441,7 +540,7 @@ Drive ``clk`` from the core clock tree at 800 MHz. The block's tree starts at
 the pin at the centre of the north edge. Its root buffer sits at the pin and
 feeds two first-level buffers near the die centre, from which the tree fans
 out. Insertion delay from ``clk`` to the clock pins, from ``make check-clocks`` on
-release 1.5's final database at each corner, with the flow's own extraction,
+release 1.6's final database at each corner, with the flow's own extraction,
 and the budget reference from its hand-off constraints:
 
 .. list-table::
@@ -455,37 +554,37 @@ and the budget reference from its hand-off constraints:
      - RAM clock pins, min to max
      - Control registers, min to max
    * - SS
-     - 247.5 to 317.9 ps
-     - 248.1 to 317.9 ps, 280.7 ps
-     - 281.4 ps
-     - 249.4 to 270.5 ps
-     - 275.0 to 285.9 ps
+     - 250.2 to 313.6 ps
+     - 250.2 to 312.8 ps, 281.7 ps
+     - 282.4 ps
+     - 246.7 to 272.4 ps
+     - 269.7 to 280.2 ps
    * - TT
-     - 198.7 to 260.5 ps
-     - 198.7 to 260.5 ps, 226.5 ps
-     - 226.6 ps
-     - 200.8 to 216.2 ps
-     - 220.5 to 231.1 ps
+     - 200.8 to 256.3 ps
+     - 200.8 to 255.8 ps, 227.5 ps
+     - 227.5 ps
+     - 193.8 to 217.1 ps
+     - 215.9 to 223.6 ps
    * - FF
-     - 173.8 to 231.0 ps
-     - 173.8 to 231.0 ps, 198.9 ps
-     - 198.3 ps
-     - 172.8 to 188.0 ps
-     - 192.4 to 203.1 ps
+     - 175.5 to 227.1 ps
+     - 175.5 to 226.5 ps, 199.9 ps
+     - 199.2 ps
+     - 165.6 to 189.8 ps
+     - 188.1 to 194.6 ps
 
 The core clock has 2,289 port registers, those that a data input reaches or
-that reach an output, and the control clock 73 (193.5 to 197.7 ps at FF,
-mean 196.2 ps). The budget reference is the mean arrival of the register
+that reach an output, and the control clock 73 (188.1 to 194.3 ps at FF,
+mean 191.7 ps). The budget reference is the mean arrival of the register
 that the hand-off constraints take as reference, the one nearest the mean over
 all core registers (Hand-off constraints). Each
 RAM clock pin runs ahead of the latest register by design (doc/plan.rst, RAM
-clock). In release 1.5 the earliest core sink is a register at SS and TT
-(``u_unit3/pending_data[53]`` and ``u_actx/write_data[497]``) and the clock
-pin of ``u_slot3``'s RAM at FF, so the skew over the core registers and RAMs
-is 70.4 ps at SS, 61.8 ps at TT and 58.1 ps at FF; over the control
-registers it is 10.6 to 11.0 ps. The latest core register at every corner is
-``u_actx/write_addr[6]``. Release 1.4 had 321.5 ps of insertion at SS, and
-its control registers came 19.9 ps earlier (266.0 ps).
+clock). In release 1.6 the earliest core sink at every corner is the clock
+pin of ``u_slot2``'s RAM, so the skew over the core registers and RAMs is
+67.0 ps at SS, 62.5 ps at TT and 61.5 ps at FF; over the control registers
+it is 6.5 to 10.5 ps. The latest core register is
+``u_slot0/u_slot_ram/wdata[113]`` at SS and ``u_unit1/sym_ready_last`` at
+TT and FF. Release 1.5 had 317.9 ps of insertion at SS, and its control
+registers came 5.7 ps later (285.9 ps).
 
 Balance your engines' trees to the budget reference column, since the port
 budgets count from the clock arrival at the register nearest the mean arrival
@@ -628,10 +727,10 @@ Scan
 
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]`` in mode ``shift``
 (``scan_en`` = 1), clocked from ``clk`` at up to 100 MHz. The scan flops have
-only an inverted output. In release 1.5 chains 0, 2 and 5 hold 1,251 flops
+only an inverted output. In release 1.6 chains 0, 2 and 5 hold 1,251 flops
 and the others 1,250. After the clock tree is built, the chains are cut from
 one depth-first walk of the tree, so that neighbours on a chain share a leaf
-buffer (8,910 of 9,995 links in release 1.5); chains 0, 2 and 5 invert from
+buffer (8,910 of 9,995 links in release 1.6); chains 0, 2 and 5 invert from
 ``scan_in`` to ``scan_out`` and the others do not (``make scan-shift`` on the
 release run's final netlist). Every chain starts and ends on a core register, so all ``scan_in`` and
 ``scan_out`` ports are timed on the core clock (``mds_pins.csv``). Release
@@ -644,9 +743,9 @@ sign-off modes hold it by case analysis, and the models and the hand-off
 constraints give it no arcs and no budget. Only the flow's SDC times its paths
 to the SE pins of the scan flops and clock gates and to the divider's gate,
 with an input budget of 2.5 ns of the 10 ns shift period on the shift clock.
-On the final database of the release run of 1.5 that budget left
-+4,858.0 ps of setup at SS and +15.3 ps of hold at FF over 9,995 flop
-endpoints, and at least +147.7 ps of hold at the 117 clock gates that it
-reaches (``make report-scan-enable``'s script on that database,
-runs/signoff_release_1_5.rst). Give
+On the final database of the release run of 1.6 that budget left
++4,875.7 ps of setup at SS and +13.7 ps of hold at FF over 9,995 flop
+endpoints, and at least +146.6 ps of hold at the 117 clock gates that it
+reaches (``make report-scan-enable`` on that database after the run,
+runs/signoff_release_1_6.rst). Give
 ``scan_en`` at most 2.5 ns from the shift clock's edge at the block's pin.

@@ -913,6 +913,20 @@ the 320 ps limit on placement wires could end up to 351 ps at FF once routed.
 The repair after routing can only upsize a driver, which does not shorten the
 wire.
 
+Clock pins are held to sign-off's clock-pin slew limit of 60 ps at TT. The
+global router keeps the tree's upper nets on the clock layers M5 to M7 but
+routes its leaf nets, those that drive register clock pins, on M2 to M4 as
+well (seen in the global routes of release 1.5's flow), and where the tree
+builder leaves a leaf buffer on the other side of a RAM from its registers,
+the leaf's wire runs round the RAM on M3 and M4 and the registers at its end
+see edges of about 100 ps at TT. The repair after
+routing therefore reads every register and RAM clock pin at TT on the
+extracted wires. For each net with a pin over 50 ps it moves the net's
+buffer to the centre of its loads, where that brings the farthest load
+closer, or else puts a ``BUFx4`` at the centre of the slow pins, before its
+timing repair, which then sees the new clock arrivals. The stage prints the
+worst clock pin at TT before and after it routes the block again.
+
 Floorplan
 ---------
 

@@ -394,6 +394,39 @@ router's overflow on later rows.
      - 0
      - 0 from the router, no deck marker beyond a stock block's
      - 9,445 um2
+   * - Clean build of 3619e65, release 1.5's flow, stopped after detailed
+       routing (`signoff_release_1_6.rst`_)
+     - routed; clock-pin slew 102.2 ps at TT on four registers at global
+       route
+     - +5.6 ps at global route, all clocks
+     - not read apart
+     - not read
+     - +10.0 ps (FF, global route)
+     - not read
+     - 0 from the router
+     - not read
+   * - Clock-pin slew repair, development run on that routed database
+       (`signoff_release_1_6.rst`_)
+     - GDS; sign-off's clocks and electrical passed, slack passed every
+       timing item
+     - +12.0 ps, all clocks, modes and corners
+     - not read apart
+     - 0
+     - +5.3 ps (func, FF)
+     - 0
+     - 0 from the router
+     - not read
+   * - Release 1.6, first uninterrupted ``make signoff`` at adac99e
+       (`signoff_release_1_6.rst`_)
+     - SIGNOFF PASS, GDS, hand-off set, own checks 12 of 13 (count-cells
+       failed on the name ``split``)
+     - +12.0 ps, all clocks, modes and corners
+     - not read apart
+     - 0
+     - +6.0 ps (shift, FF)
+     - 0
+     - 0 from the router, no deck marker beyond a stock block's
+     - 9,403 um2
 
 From the clock-tree rows on, clocks are propagated through the built tree, repair
 works at SS and FF in one session, and the hold column gives the worse of the two
@@ -497,6 +530,7 @@ Records
 - `tile_boundary_hold.rst`_
 - `signoff_release_1_4.rst`_
 - `signoff_release_1_5.rst`_
+- `signoff_release_1_6.rst`_
 
 .. _pdn_stacked_vias.rst: pdn_stacked_vias.rst
 .. _scan_enable_timing.rst: scan_enable_timing.rst
@@ -524,6 +558,7 @@ Records
 .. _signoff_release_1_3.rst: signoff_release_1_3.rst
 .. _signoff_release_1_4.rst: signoff_release_1_4.rst
 .. _signoff_release_1_5.rst: signoff_release_1_5.rst
+.. _signoff_release_1_6.rst: signoff_release_1_6.rst
 .. _tile_boundary_hold.rst: tile_boundary_hold.rst
 .. _route_repeat.rst: route_repeat.rst
 .. _eco_slot_full.rst: eco_slot_full.rst

@@ -1,19 +1,19 @@
 name,figure,value
 mds,bench_sb_cycles,2987
 mds,bench_sb_interval,693
-mds,cell_area_um2,9394
+mds,cell_area_um2,9403.18
 mds,core_area_um2,40005.7
 mds,die_area_um2,41752.5
 mds,excepted_endpoints,4
 mds,exceptions,6
-mds,hold_slack_ns,-0.000652
+mds,hold_slack_ns,0.006042
 mds,max_delays_ns,1.25
 mds,period_ns,1.25
-mds,power_mw,79.5012
-mds,setup_slack_ns,0.010029
+mds,power_mw,79.5181
+mds,setup_slack_ns,0.011955
 mds,synth_cells,55212
 mds,timed_endpoints,45002
-mds,wire_length_um,658483
+mds,wire_length_um,659654
 mds_eco,bench_sb_cycles,2831
 mds_eco,bench_sb_interval,352
 mds_eco,cell_area_um2,9365.89

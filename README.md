@@ -10,16 +10,16 @@ yield-approved cell list, with ten 256x128 SRAM macros.
 
 ![Routed design](runs/routed_small.png)
 
-Release 1.5 is the current design. Its row scheduler starts a tile's first
-row only behind every row of an earlier tile that is still running, which
-mends an above-context fault of releases 1.0 to 1.4 after a narrow tile, and
-the block is laid out again. One uninterrupted `make signoff` in a fresh clone
-at commit 3976093 ended in `SIGNOFF FAIL` in 9,100 s: 27 checks passed, and
-`slack` failed on one hold path in shift mode at FF by 0.65 ps (`axi_bready`
-to `axi_bvalid`). The own checks passed 13 of 13 (runs/signoff_release_1_5.rst).
-Release 1.5 is therefore not signed off, and the miss stands in
-`signoff/pending`. Release 1.4 (d05f540) is the last signed-off release, and
-releases 1.0 to 1.4 have the above-context fault (Release 1.5).
+Release 1.6 is the current design: release 1.5's RTL, testbench and
+constraints, laid out again with a repair after routing that holds every
+register and RAM clock pin within sign-off's 60 ps of slew at TT. One uninterrupted
+`make signoff` at adac99e, the commit of that repair, ended in `SIGNOFF
+PASS` (28 passed) with the own checks at 12 of 13: `count-cells` failed on
+the name of one repair buffer. Release 1.6 is commit 3801ba8, which mends
+that count. Its own uninterrupted run started at 10:29 UTC and is not
+recorded here, so release 1.6 is not signed off yet, and release 1.4
+(d05f540) is the last signed-off release. Releases 1.0 to 1.4 have the
+above-context fault that release 1.5 mends (Release 1.5).
 
 ## Releases
 
@@ -31,6 +31,7 @@ releases 1.0 to 1.4 have the above-context fault (Release 1.5).
 | 1.3 | 2c5e304 | not signed off, `SIGNOFF OPEN` with one pending goal, own checks 13 of 13 (runs/signoff_release_1_3.rst) | `git checkout 2c5e304`, link `build/` to an empty folder, `make signoff`; the hand-off set is `build/handoff/` |
 | 1.4 | d05f540 | signed off, `SIGNOFF PASS`, own checks 13 of 13 (runs/signoff_release_1_4.rst) | `git checkout d05f540`, link `build/` to an empty folder, `make signoff`; the hand-off set is `build/handoff/` |
 | 1.5 | 3976093 | not signed off, `SIGNOFF FAIL` on one shift-mode hold path (-0.65 ps at FF), own checks 13 of 13 (runs/signoff_release_1_5.rst) | `git checkout 3976093`, link `build/` to an empty folder, `make signoff`; the hand-off set is `build/handoff/` |
+| 1.6 | 3801ba8 | not signed off yet: its release run is not recorded; the run at adac99e ended in `SIGNOFF PASS` with own checks 12 of 13 (runs/signoff_release_1_6.rst) | `git checkout 3801ba8`, link `build/` to an empty folder, `make signoff`; the hand-off set is `build/handoff/` |
 
 On main, `rtl/` and `tb/` are still those of 0fb1192. Every change since is
 a patch in `eco/`, which `make eco-copy` applies in order to a copy of the
@@ -43,43 +44,44 @@ run at commit c460ff5.
 ## Targets and results
 
 Each release's figures come from its one uninterrupted `make signoff` in a
-fresh clone with an empty `build/`: release 1.5 at commit 3976093
-(runs/signoff_release_1_5.rst), release 1.4 at commit d05f540
-(runs/signoff_release_1_4.rst) and release 1.3 at commit 2c5e304
-(runs/signoff_release_1_3.rst). Earlier releases' figures are in
-runs/signoff_release_1_2.rst, runs/signoff_release_1_1.rst and
-runs/signoff_uninterrupted.rst. Bench figures are the same in every build of
+fresh clone with an empty `build/`: release 1.6 from its first run, at adac99e, whose flow is that of 3801ba8
+(runs/signoff_release_1_6.rst), release 1.5 at commit 3976093
+(runs/signoff_release_1_5.rst) and release 1.4 at commit d05f540
+(runs/signoff_release_1_4.rst). Earlier releases' figures are in
+runs/signoff_release_1_3.rst, runs/signoff_release_1_2.rst,
+runs/signoff_release_1_1.rst and runs/signoff_uninterrupted.rst. Bench figures are the same in every build of
 a release, because the bench runs from fixed seeds.
 
-| Target | Limit | Release 1.5 | Release 1.4 | Release 1.3 |
+| Target | Limit | Release 1.6 | Release 1.5 | Release 1.4 |
 | --- | --- | --- | --- | --- |
-| Superblock of 512 updates (bench `test=worst`) | 3,200 cycles | 2,987 over 233 tiles, every width into every width and short one-column tiles | 2,987 over 233 tiles, every width into every width and short one-column tiles | **3,614, missed** at a boundary from a tile 8 wide into a one-column tile; 2,987 at every other boundary and 2,831 inside a tile |
-| Block interval, steady state, tiles 8 wide (bench `test=workload`) | 800 cycles | 693, with 512 two-word updates in every superblock | 693, with 512 two-word updates in every superblock | 691, with 512 two-word updates in every superblock |
-| Setup, both modes, SS, TT and FF, routed | 0 ps | +10.0 ps (func, SS, input port `fctx_valid` to `u_fctx` `word_count`) | +17.3 ps (func, SS, `u_unit1` `average_half` to a lane's `stage1_shift`) | +13.0 ps (func, SS, `u_unit2` `bypass` to `pending_data`) |
-| Hold, both modes, SS, TT and FF, routed | 0 ps | **-0.65 ps, missed** (shift, FF, input port `axi_bready` to `axi_bvalid`); func +9.9 ps | +7.7 ps (shift, FF, input port `e3_actx_wr_data[76]`; func +8.7 ps) | +8.1 ps (func and shift, FF, `pub_data` to `u_slot2` `relay_data`) |
-| Hold at the RAM inputs, FF | 20 ps (goal of 1.1) | +24.4 ps | **+18.8 ps, goal missed** | **+16.4 ps, goal missed** |
-| Hold buffers in the final database | 7,000 (goal of 1.1) | 6,487 | 6,766 | **7,923, goal missed** |
-| Core clock insertion, SS | 350 ps | 317.9 ps | 321.5 ps | 348.3 ps |
-| Control clock insertion, SS | 420 ps | 285.9 ps | 266.0 ps | 294.4 ps |
-| Skew, core and control, SS, TT, FF | 80 ps | 70.4 ps (core, SS, RAM pins included), 11.0 ps (control, SS) | 72.7 ps (core, SS, RAM pins included), 14.1 ps (control, SS) | 72.2 ps (core, FF, RAM pins included), 9.7 ps (control, SS) |
-| Static IR drop per rail | 2% | 1.11% VDD, 1.06% VSS | 0.89% VDD, 0.92% VSS | 1.41% VDD, 1.33% VSS |
+| Superblock of 512 updates (bench `test=worst`) | 3,200 cycles | 2,987 over 233 tiles, every width into every width and short one-column tiles | 2,987 over 233 tiles, every width into every width and short one-column tiles | 2,987 over 233 tiles, every width into every width and short one-column tiles |
+| Block interval, steady state, tiles 8 wide (bench `test=workload`) | 800 cycles | 693, with 512 two-word updates in every superblock | 693, with 512 two-word updates in every superblock | 693, with 512 two-word updates in every superblock |
+| Setup, both modes, SS, TT and FF, routed | 0 ps | +12.0 ps (func, SS, input port `fctx_valid` to `u_fctx` `word_count`) | +10.0 ps (func, SS, input port `fctx_valid` to `u_fctx` `word_count`) | +17.3 ps (func, SS, `u_unit1` `average_half` to a lane's `stage1_shift`) |
+| Hold, both modes, SS, TT and FF, routed | 0 ps | +6.0 ps (shift, FF, input port `e3_actx_wr_data[35]` to `u_actx` `write_data`; func +6.1 ps; `axi_bready` to `axi_bvalid` +6.2 ps) | **-0.65 ps, missed** (shift, FF, input port `axi_bready` to `axi_bvalid`); func +9.9 ps | +7.7 ps (shift, FF, input port `e3_actx_wr_data[76]`; func +8.7 ps) |
+| Hold at the RAM inputs, FF | 20 ps (goal of 1.1) | +23.5 ps | +24.4 ps | **+18.8 ps, goal missed** |
+| Hold buffers in the final database | 7,000 (goal of 1.1) | 6,604 | 6,487 | 6,766 |
+| Core clock insertion, SS | 350 ps | 313.6 ps | 317.9 ps | 321.5 ps |
+| Control clock insertion, SS | 420 ps | 280.2 ps | 285.9 ps | 266.0 ps |
+| Skew, core and control, SS, TT, FF | 80 ps | 67.0 ps (core, SS, RAM pins included), 10.5 ps (control, SS) | 70.4 ps (core, SS, RAM pins included), 11.0 ps (control, SS) | 72.7 ps (core, SS, RAM pins included), 14.1 ps (control, SS) |
+| Static IR drop per rail | 2% | 1.11% VDD, 1.07% VSS | 1.11% VDD, 1.06% VSS | 0.89% VDD, 0.92% VSS |
 | DRC | no marker beyond a stock block's | none | none | none |
 | LVS, routing, equivalence, slew, gate-level simulation | clean | clean | clean | clean |
-| Die area, outline | 42,000 um2 | 41,752 um2 (203.47 x 205.20 um) | 41,664 um2 (203.04 x 205.20 um) | 41,575 um2 (202.61 x 205.20 um) |
+| Die area, outline | 42,000 um2 | 41,752 um2 (203.47 x 205.20 um) | 41,752 um2 (203.47 x 205.20 um) | 41,664 um2 (203.04 x 205.20 um) |
 | Starting utilization | 53% | 53% | 53% | 53% |
 | Banned cell instances | 0 | 0 | 0 | 0 |
-| SLVT share | 32% of cells | 6.5% | 6.9% | 4.3% |
-| Cells (no fill, tap, decap) | about 50,000 | 67,937 final, 59,222 placed, 55,212 synthesized | 67,748 final, 58,654 placed, 54,863 synthesized | 68,611 final, 58,720 placed, 54,684 synthesized |
-| Cell area |  | 9,394 um2 | 9,353 um2 | 9,395 um2 |
+| SLVT share | 32% of cells | 6.6% | 6.5% | 6.9% |
+| Cells (no fill, tap, decap) | about 50,000 | 68,057 final, 59,222 placed, 55,212 synthesized | 67,937 final, 59,222 placed, 55,212 synthesized | 67,748 final, 58,654 placed, 54,863 synthesized |
+| Cell area |  | 9,403 um2 | 9,394 um2 | 9,353 um2 |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% |
 | Mutants caught, all and control | 85%, 70% | 93% (28 of 30), 100% (20 of 20) | 93% (28 of 30), 100% (20 of 20) | 93% (28 of 30), 100% (20 of 20) |
-| Average power, sustained workload, TT |  | 79.5 mW, 63.0 mW of it in the RAMs | 79.6 mW, 63.0 mW of it in the RAMs | 78.2 mW, 63.0 mW of it in the RAMs |
-| Hand-off constraints against sign-off's port slacks | 0.1 ps | 3,808 to 3,811 ports a mode and corner, passed | 3,803 to 3,811 ports a mode and corner, passed | 3,805 to 3,811 ports a mode and corner, passed |
-| Hand-off models against sign-off's port slacks | never kinder (0.05 ps), 1 ps below | 3,807 to 3,810 ports a mode and corner, passed | 3,802 to 3,810 ports a mode and corner, passed | 3,804 to 3,810 ports a mode and corner, passed |
+| Average power, sustained workload, TT |  | 79.5 mW, 63.0 mW of it in the RAMs | 79.5 mW, 63.0 mW of it in the RAMs | 79.6 mW, 63.0 mW of it in the RAMs |
+| Hand-off constraints against sign-off's port slacks | 0.1 ps | 3,808 to 3,811 ports a mode and corner, passed | 3,808 to 3,811 ports a mode and corner, passed | 3,803 to 3,811 ports a mode and corner, passed |
+| Hand-off models against sign-off's port slacks | never kinder (0.05 ps), 1 ps below | 3,807 to 3,810 ports a mode and corner, passed | 3,807 to 3,810 ports a mode and corner, passed | 3,802 to 3,810 ports a mode and corner, passed |
+| Clock-pin slew at TT (sign-off's `clocks`) | 60 ps | 35.9 ps | passed in its release run; 102.5 ps on four registers in a later build of the same flow (3619e65) | passed |
 
 Core setup after placement with an ideal clock was -37.3 ps against a floor of
--62 ps, and control +485.6 ps against -125 ps (`make place`, release run of
-1.5).
+-62 ps, and control +485.6 ps against -125 ps (`make place`, release runs of
+1.5 and 1.6).
 
 With tiles narrower than 8 columns the block interval exceeds 800 cycles
 at 512 two-word updates in every superblock (805 cycles at 7 columns), as
@@ -91,6 +93,60 @@ and the IR drop are estimates. The block is 36% over the planned
 `LANES` at its minimum of 4 (doc/plan.rst, Size and LANES). The synthesized
 netlist holds 54,863 cells, and sign-off's size check allows 1.5 times the
 planned 50,000 there.
+
+## Release 1.6
+
+Release 1.6 is commit 3801ba8. It changes the flow and one own check; the
+RTL, the testbench, the constraints and the clock tree stage are release
+1.5's:
+
+- `flow/eco.tcl`: the repair after routing reads every register and RAM
+  clock pin at TT on the extracted wires. A net with a pin over 50 ps has its
+  buffer moved to the centre of its loads where that brings the farthest
+  load closer, or else gets a `BUFx4` at the centre of its slow pins. The
+  moved or added cell is legalized and its nets routed again with the other
+  changes of the stage, the hold repair sees the new clock arrivals, and the
+  stage prints the worst clock pin at TT before and after its route
+  (doc/plan.rst, Hold margins). In a clean build of 3619e65, whose flow is
+  release 1.5's, the leaf buffer of four write registers of the above-context
+  store stood at x = 62 um, west of `u_slot3`'s RAM, with its loads east of
+  it. The router took the leaf round the RAM on M3 and M4, and sign-off read
+  102.5 ps at TT against 60 ps. The repair moves that buffer 47.5 um, and
+  the rerouted block reads at most 43.3 ps at a clock pin (a RAM's) in the
+  flow and 35.9 ps over the registers at sign-off.
+- `signoff/pending` is empty. Hold in shift mode at FF, -0.65 ps on
+  `axi_bready` to `axi_bvalid` in release 1.5's run, reads +6.2 ps in this
+  layout, so its row was removed.
+- `scripts/count_cells.tcl` takes the resizer's names also without a number
+  (an instance named `split`), and counts the clock cells of the repair after
+  routing (`eco_ram_clock_`, `eco_clock_slew_`) as clock tree.
+
+The run at adac99e (runs/signoff_release_1_6.rst) laid the block out as the
+development run had, line for line: 55,212 synthesized cells, 0 routing
+violations, the one leaf buffer moved, and 43.3 ps at the worst clock pin
+after the route. `signoff run` ended in `SIGNOFF PASS`, 28 passed; its
+`lock` check was not applicable in a clone with no lock beside it. The
+own checks passed 12 of 13: `count-cells` found an instance named `split`
+in no class, which 3801ba8 mends. The gate-level run took 3,082 s of the
+command's time, and the whole run 7,600 s.
+
+The new layout changes every hand-off file (doc/integration.rst, Release
+1.6).
+
+Open in release 1.6:
+
+- The flow's repair still does not time the shift-mode paths from the data
+  inputs into the control registers. Their hold (+6.2 ps at FF at the worst)
+  rests on the control tree as built.
+- The clock-pin slew repair works on the routed block only: the tree stage
+  can still leave a leaf buffer across a RAM from its loads. Only its move
+  has run; no build so far has taken the `BUFx4` branch.
+- A clean build of 3619e65 on this machine laid out release 1.5's flow
+  differently from release 1.5's own run (latest register 314.3 ps against
+  317.8 ps at SS in the repair after routing, and the four slow clock pins),
+  with the same sources and thread count. The cause was not traced.
+- Every other item open for release 1.5 below stays open, except the
+  shift-mode hold miss.
 
 ## Release 1.5
 
@@ -147,7 +203,8 @@ The new layout changes every hand-off file (doc/integration.rst, Release
 Open in release 1.5:
 
 - Hold in shift mode at FF misses by 0.65 ps on `axi_bready` to `axi_bvalid`
-  (`mds:slack:hold/shift/FF` in `signoff/pending`). The flow's repair does not
+  (`mds:slack:hold/shift/FF` in release 1.5's `signoff/pending`; release 1.6
+  reads +6.2 ps there). The flow's repair does not
   time the shift-mode paths from the data inputs into the control registers,
   because in the flow's constraints the shift clock stops at the control
   clock gate, so their hold rests on the control tree's arrival. A second
@@ -495,7 +552,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` needs the Debian package
 | `make route`, `make gds` | Clock tree, repair, routing, repair after routing, fill, final netlist and GDS. |
 | `make views`, `make check-views` | The abstract and the timing models of each corner, and their read-back. |
 | `make handoff`, `make check-handoff` | The hand-off set, and its read-back with flat timing at each corner. |
-| `make signoff` | The stages to GDS, the hand-off set, the sign-off command and the own checks on the final database. The release run of 1.5 took 9,100 s on 8 threads, partly beside another run (runs/signoff_release_1_5.rst), and that of 1.4 8,890 s. In each, the sign-off command's gate-level run of `test=worst`'s 3.4 million cycles took about an hour. Release 1.3's took 5,164 s. Earlier release runs took from 4,965 to 12,162 s for the same stages, depending on the machine, and release 1.2's, which also built its ECO, 17,300 s. It needs up to 30 GB of memory during the repair after routing and 14 GB in each route. |
+| `make signoff` | The stages to GDS, the hand-off set, the sign-off command and the own checks on the final database. The first run of release 1.6, at adac99e, took 7,600 s on 8 threads (runs/signoff_release_1_6.rst), and the release run of 1.5 9,100 s, partly beside another run (runs/signoff_release_1_5.rst), and that of 1.4 8,890 s. In each, the sign-off command's gate-level run of `test=worst`'s 3.4 million cycles took about an hour. Release 1.3's took 5,164 s. Earlier release runs took from 4,965 to 12,162 s for the same stages, depending on the machine, and release 1.2's, which also built its ECO, 17,300 s. It needs up to 30 GB of memory during the repair after routing and 14 GB in each route. |
 | `make report-scan-enable` | The slack of `scan_en` on the flow's constraints at SS and FF, which no sign-off mode times. |
 | `make check-cells`, `make count-cells`, `make check-clocks`, `make scan-shift` | Own checks: banned cells and SLVT share, cell count by class, insertion delay and skew, scan shift. |
 
