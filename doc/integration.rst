@@ -7,7 +7,7 @@ chip must provide around it: the views, placement, clock, port timing, power
 and scan. The port behaviour is in doc/interface.rst and the structure in
 doc/plan.rst. The files and checks below are those that ``make handoff`` builds
 into ``build/handoff/``. Figures marked as release 1.6's come from its
-uninterrupted ``make signoff`` at adac99e, the first run of release 1.6, whose flow is that of commit 3801ba8 (runs/signoff_release_1_6.rst), and
+uninterrupted ``make signoff`` at commit 3801ba8 (runs/signoff_release_1_6.rst), and
 those marked as release 1.5's from its run at commit 3976093
 (runs/signoff_release_1_5.rst). Every other figure comes from release 1.1's at
 commit 0fb1192 (runs/signoff_release_1_1.rst), and release 1.6's value is in
@@ -41,53 +41,53 @@ run, read by ``scripts/timing_summary.py``:
      - shift FF
    * - ``axi_*``
      - 940.0 / 59.0
-     - 1013.6 / 36.9
+     - 1013.5 / 36.8
      - 1055.5 / 21.3
-     - 7236.2 / 34.4
-     - 7294.8 / 19.4
-     - 7324.9 / 6.2
+     - 7236.3 / 34.5
+     - 7295.1 / 19.5
+     - 7325.0 / 6.0
    * - ``ctrl_phase``
      - 594.4 / 134.6
-     - 647.8 / 96.5
-     - 678.6 / 71.8
+     - 650.6 / 99.4
+     - 679.7 / 72.9
      - 7284.3 / 134.7
      - 7336.7 / 95.7
-     - 7368.4 / 71.9
+     - 7368.6 / 72.1
    * - ``e0_*``
-     - 213.6 / 33.9
-     - 349.0 / 26.8
-     - 425.3 / 16.7
-     - 6903.7 / 33.8
-     - 7040.1 / 27.6
-     - 7115.5 / 16.7
+     - 213.3 / 33.9
+     - 346.0 / 23.9
+     - 424.0 / 15.6
+     - 6903.4 / 33.8
+     - 7039.9 / 27.6
+     - 7115.0 / 16.5
    * - ``e1_*``
      - 220.8 / 26.2
-     - 383.7 / 25.0
-     - 475.2 / 18.8
+     - 386.6 / 22.2
+     - 474.0 / 17.7
      - 6910.7 / 26.1
-     - 7072.7 / 25.8
-     - 7165.3 / 18.8
+     - 7072.7 / 25.9
+     - 7165.1 / 18.6
    * - ``e2_*``
-     - 148.0 / 31.4
-     - 327.2 / 24.8
-     - 428.1 / 17.9
-     - 6837.9 / 31.3
-     - 7016.2 / 25.7
-     - 7118.0 / 17.8
+     - 148.0 / 31.5
+     - 330.0 / 22.0
+     - 429.2 / 16.8
+     - 6837.9 / 31.4
+     - 7016.1 / 25.7
+     - 7118.1 / 17.7
    * - ``e3_*``
      - 163.4 / 27.9
-     - 349.6 / 17.4
-     - 445.7 / 6.1
+     - 352.4 / 14.5
+     - 446.8 / 5.0
      - 6853.3 / 27.8
      - 7038.5 / 18.2
-     - 7135.6 / 6.0
+     - 7135.8 / 5.8
    * - ``fctx_*``
      - 12.0 / 100.0
-     - 178.2 / 55.8
-     - 268.1 / 23.3
+     - 175.4 / 53.0
+     - 267.0 / 22.2
      - 6942.1 / 99.9
      - 7109.3 / 56.7
-     - 7198.3 / 23.3
+     - 7198.1 / 23.1
    * - ``rst_n``
      - 1203.2 / none
      - 1217.8 / none
@@ -96,18 +96,18 @@ run, read by ``scripts/timing_summary.py``:
      - 1217.8 / none
      - 1224.9 / none
    * - ``scan_*``
-     - 328.1 / 42.2
-     - 458.7 / 31.0
-     - 529.0 / 23.3
-     - 7058.2 / 42.1
-     - 7189.8 / 31.9
-     - 7255.9 / 23.3
+     - 328.0 / 42.2
+     - 455.8 / 28.2
+     - 527.8 / 22.2
+     - 7058.1 / 42.1
+     - 7189.7 / 31.9
+     - 7256.1 / 23.1
 
 The ``rst_n`` port is timed by a maximum delay alone and has no hold check.
-Every hold slack at the ports is positive: the smallest is +6.0 ps at
-``e3_actx_wr_data[35]`` in shift mode at FF (+6.1 ps in func mode), and
+Every hold slack at the ports is positive: the smallest is +5.0 ps at
+``e3_actx_wr_data[35]`` in func mode at FF (+5.8 ps in shift mode), and
 ``axi_bready`` to the control register ``axi_bvalid``, which missed by
-0.65 ps in release 1.5, reads +6.2 ps in shift mode at FF. The flow's repair
+0.65 ps in release 1.5, reads +6.0 ps in shift mode at FF. The flow's repair
 does not time the shift-mode paths from the AXI inputs into the control
 registers, so that slack comes from the tree as built.
 
@@ -557,23 +557,23 @@ and the budget reference from its hand-off constraints:
      - 250.2 to 313.6 ps
      - 250.2 to 312.8 ps, 281.7 ps
      - 282.4 ps
-     - 246.7 to 272.4 ps
-     - 269.7 to 280.2 ps
+     - 246.6 to 272.4 ps
+     - 269.6 to 280.1 ps
    * - TT
-     - 200.8 to 256.3 ps
-     - 200.8 to 255.8 ps, 227.5 ps
+     - 200.7 to 256.3 ps
+     - 200.7 to 255.8 ps, 227.5 ps
      - 227.5 ps
      - 193.8 to 217.1 ps
-     - 215.9 to 223.6 ps
+     - 215.8 to 223.5 ps
    * - FF
      - 175.5 to 227.1 ps
      - 175.5 to 226.5 ps, 199.9 ps
      - 199.2 ps
      - 165.6 to 189.8 ps
-     - 188.1 to 194.6 ps
+     - 188.0 to 194.6 ps
 
 The core clock has 2,289 port registers, those that a data input reaches or
-that reach an output, and the control clock 73 (188.1 to 194.3 ps at FF,
+that reach an output, and the control clock 73 (188.0 to 194.2 ps at FF,
 mean 191.7 ps). The budget reference is the mean arrival of the register
 that the hand-off constraints take as reference, the one nearest the mean over
 all core registers (Hand-off constraints). Each
@@ -584,7 +584,7 @@ pin of ``u_slot2``'s RAM, so the skew over the core registers and RAMs is
 it is 6.5 to 10.5 ps. The latest core register is
 ``u_slot0/u_slot_ram/wdata[113]`` at SS and ``u_unit1/sym_ready_last`` at
 TT and FF. Release 1.5 had 317.9 ps of insertion at SS, and its control
-registers came 5.7 ps later (285.9 ps).
+registers came 5.8 ps later (285.9 ps).
 
 Balance your engines' trees to the budget reference column, since the port
 budgets count from the clock arrival at the register nearest the mean arrival
@@ -744,7 +744,7 @@ constraints give it no arcs and no budget. Only the flow's SDC times its paths
 to the SE pins of the scan flops and clock gates and to the divider's gate,
 with an input budget of 2.5 ns of the 10 ns shift period on the shift clock.
 On the final database of the release run of 1.6 that budget left
-+4,875.7 ps of setup at SS and +13.7 ps of hold at FF over 9,995 flop
++4,867.8 ps of setup at SS and +13.7 ps of hold at FF over 9,995 flop
 endpoints, and at least +146.6 ps of hold at the 117 clock gates that it
 reaches (``make report-scan-enable`` on that database after the run,
 runs/signoff_release_1_6.rst). Give

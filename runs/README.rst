@@ -427,6 +427,16 @@ router's overflow on later rows.
      - 0
      - 0 from the router, no deck marker beyond a stock block's
      - 9,403 um2
+   * - Release 1.6, uninterrupted ``make signoff`` at 3801ba8
+       (`signoff_release_1_6.rst`_)
+     - SIGNOFF PASS, GDS, hand-off set, own checks 13 of 13
+     - +12.0 ps, all clocks, modes and corners
+     - not read apart
+     - 0
+     - +5.0 ps (func, FF)
+     - 0
+     - 0 from the router, no deck marker beyond a stock block's
+     - 9,403 um2
 
 From the clock-tree rows on, clocks are propagated through the built tree, repair
 works at SS and FF in one session, and the hold column gives the worse of the two

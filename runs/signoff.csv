@@ -6,14 +6,14 @@ mds,core_area_um2,40005.7
 mds,die_area_um2,41752.5
 mds,excepted_endpoints,4
 mds,exceptions,6
-mds,hold_slack_ns,0.006042
+mds,hold_slack_ns,0.004991
 mds,max_delays_ns,1.25
 mds,period_ns,1.25
-mds,power_mw,79.5181
-mds,setup_slack_ns,0.011955
+mds,power_mw,79.5183
+mds,setup_slack_ns,0.011956
 mds,synth_cells,55212
 mds,timed_endpoints,45002
-mds,wire_length_um,659654
+mds,wire_length_um,659655
 mds_eco,bench_sb_cycles,2831
 mds_eco,bench_sb_interval,352
 mds_eco,cell_area_um2,9365.89

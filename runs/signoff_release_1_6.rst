@@ -1,8 +1,9 @@
 Release 1.6: clock-pin slew at TT
 =================================
 
-Release 1.6 keeps release 1.5's RTL, testbench, constraints and tree, and
-adds one step to the repair after routing (``flow/eco.tcl``): every register
+Release 1.6 is commit 3801ba8, signed off by its uninterrupted run below. It
+keeps release 1.5's RTL, testbench, constraints and tree stage, and adds one
+step to the repair after routing (``flow/eco.tcl``): every register
 and RAM clock pin is read at TT on the extracted wires, and a net with a pin
 over 50 ps has its buffer moved to the centre of its loads, or its slow pins
 buffered. Every run below used 8 threads on one machine (15 cores, 47 GB).
@@ -149,4 +150,51 @@ Release run, at 3801ba8
 -----------------------
 
 One ``make signoff`` in a fresh clone of 3801ba8 with an empty ``build/``
-started at 10:29 UTC. Its result is not in this record yet.
+started at 10:29 UTC and ended after 8,032 s, partly beside a CI run of the
+documents. This run is release 1.6. Its flow matched the first run's
+through the detailed route; the repair after routing moved the same buffer
+and read the same clock-pin slews, and its hold buffers came out in another
+order (SS hold 20.6 ps against 20.7 ps after the route):
+
+.. code-block:: text
+
+   eco: extracted: clock-pin slew at TT at most 102.4 ps (u_actx/write_addr[26]$_DFFE_PP_/CLK), 4 pins over 60 ps
+   eco: clkbuf_4_11__f__47509_ moved 47.5 um to the centre of the 5 loads of clknet_4_11__leaf__47509_
+   eco: rerouted: SS worst setup 10.3 ps, hold 20.6 ps, shift-mode hold 24.4 ps (u_actx/write_data[248]$_DFFE_PP_/D)
+   eco: rerouted: FF worst setup 267.3 ps, hold 3.5 ps, shift-mode hold 3.5 ps (u_slot1/u_slot_ram/u_macro/wd_in[33])
+   eco: rerouted: clock-pin slew at TT at most 43.3 ps (u_unit2/u_work_ram/u_macro/clk), 0 pins over 60 ps
+   finish: 68057 cells, cell area 9403 um2, SLVT 4475 (6.6%)
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       13 of 13 items passed
+   PASS  gatesim      24 of 24 items passed, 3300 s
+   PASS  faults       19 of 19 items passed, 292 s
+   SIGNOFF PASS mds: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+   own checks: 13 passed, 0 failed
+   signoff: passed
+
+Its figures, from its sign-off report, ``make check-clocks``, ``count-cells``
+and the hand-off read-backs:
+
+- Setup +12.0 ps (func, SS, ``fctx_valid`` to ``u_fctx/word_count[7]``);
+  hold +5.0 ps (func, FF, ``e3_actx_wr_data[35]`` to
+  ``u_actx/write_data[419]``), +5.8 ps in shift mode; ``axi_bready`` to
+  ``axi_bvalid`` in shift mode at FF +6.0 ps; RAM inputs +23.5 ps at FF.
+- Clock-pin slew at TT at most 35.9 ps over the registers (sign-off's
+  ``clock_slew_ps``).
+- Core insertion 313.6 / 256.3 / 227.1 ps and skew 67.0 / 62.5 / 61.5 ps at
+  SS / TT / FF (RAM pins included); control insertion 280.1 ps and skew
+  10.5 ps at SS.
+- IR drop 1.11% on VDD and 1.07% on VSS; 659,655 um of wire; 68,057 cells
+  (9,403 um2), 6,604 hold buffers, 2,081 clock-tree cells, 0 unclassified;
+  79.5 mW on the sustained workload at TT, 63.0 mW of it in the RAMs; die
+  41,752 um2; bench 2,987 and 693 cycles; mutants 28 of 30.
+- Hand-off constraints within 0.1 ps of sign-off on 3,808 to 3,811 ports a
+  mode and corner, models on 3,807 to 3,810. Scan chains ordered with 8,910
+  of 9,995 links on one leaf buffer.
+- ``make report-scan-enable`` on the final database after the run:
+  ``scan_en`` +4,867.8 ps of setup at SS and +13.7 ps of hold at FF over
+  9,995 flop endpoints, and at least +146.6 ps of hold at the 117 clock gates
+  that it reaches.

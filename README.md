@@ -12,14 +12,11 @@ yield-approved cell list, with ten 256x128 SRAM macros.
 
 Release 1.6 is the current design: release 1.5's RTL, testbench and
 constraints, laid out again with a repair after routing that holds every
-register and RAM clock pin within sign-off's 60 ps of slew at TT. One uninterrupted
-`make signoff` at adac99e, the commit of that repair, ended in `SIGNOFF
-PASS` (28 passed) with the own checks at 12 of 13: `count-cells` failed on
-the name of one repair buffer. Release 1.6 is commit 3801ba8, which mends
-that count. Its own uninterrupted run started at 10:29 UTC and is not
-recorded here, so release 1.6 is not signed off yet, and release 1.4
-(d05f540) is the last signed-off release. Releases 1.0 to 1.4 have the
-above-context fault that release 1.5 mends (Release 1.5).
+register and RAM clock pin within sign-off's 60 ps of slew at TT. One
+uninterrupted `make signoff` in a fresh clone at commit 3801ba8 ended in
+`SIGNOFF PASS` (28 passed) with the own checks at 13 of 13 in 8,032 s, so
+release 1.6 is signed off (runs/signoff_release_1_6.rst). Releases 1.0 to
+1.4 have the above-context fault that release 1.5 mends (Release 1.5).
 
 ## Releases
 
@@ -31,7 +28,7 @@ above-context fault that release 1.5 mends (Release 1.5).
 | 1.3 | 2c5e304 | not signed off, `SIGNOFF OPEN` with one pending goal, own checks 13 of 13 (runs/signoff_release_1_3.rst) | `git checkout 2c5e304`, link `build/` to an empty folder, `make signoff`; the hand-off set is `build/handoff/` |
 | 1.4 | d05f540 | signed off, `SIGNOFF PASS`, own checks 13 of 13 (runs/signoff_release_1_4.rst) | `git checkout d05f540`, link `build/` to an empty folder, `make signoff`; the hand-off set is `build/handoff/` |
 | 1.5 | 3976093 | not signed off, `SIGNOFF FAIL` on one shift-mode hold path (-0.65 ps at FF), own checks 13 of 13 (runs/signoff_release_1_5.rst) | `git checkout 3976093`, link `build/` to an empty folder, `make signoff`; the hand-off set is `build/handoff/` |
-| 1.6 | 3801ba8 | not signed off yet: its release run is not recorded; the run at adac99e ended in `SIGNOFF PASS` with own checks 12 of 13 (runs/signoff_release_1_6.rst) | `git checkout 3801ba8`, link `build/` to an empty folder, `make signoff`; the hand-off set is `build/handoff/` |
+| 1.6 | 3801ba8 | signed off, `SIGNOFF PASS`, own checks 13 of 13 (runs/signoff_release_1_6.rst) | `git checkout 3801ba8`, link `build/` to an empty folder, `make signoff`; the hand-off set is `build/handoff/` |
 
 On main, `rtl/` and `tb/` are still those of 0fb1192. Every change since is
 a patch in `eco/`, which `make eco-copy` applies in order to a copy of the
@@ -44,7 +41,7 @@ run at commit c460ff5.
 ## Targets and results
 
 Each release's figures come from its one uninterrupted `make signoff` in a
-fresh clone with an empty `build/`: release 1.6 from its first run, at adac99e, whose flow is that of 3801ba8
+fresh clone with an empty `build/`: release 1.6 at commit 3801ba8
 (runs/signoff_release_1_6.rst), release 1.5 at commit 3976093
 (runs/signoff_release_1_5.rst) and release 1.4 at commit d05f540
 (runs/signoff_release_1_4.rst). Earlier releases' figures are in
@@ -57,11 +54,11 @@ a release, because the bench runs from fixed seeds.
 | Superblock of 512 updates (bench `test=worst`) | 3,200 cycles | 2,987 over 233 tiles, every width into every width and short one-column tiles | 2,987 over 233 tiles, every width into every width and short one-column tiles | 2,987 over 233 tiles, every width into every width and short one-column tiles |
 | Block interval, steady state, tiles 8 wide (bench `test=workload`) | 800 cycles | 693, with 512 two-word updates in every superblock | 693, with 512 two-word updates in every superblock | 693, with 512 two-word updates in every superblock |
 | Setup, both modes, SS, TT and FF, routed | 0 ps | +12.0 ps (func, SS, input port `fctx_valid` to `u_fctx` `word_count`) | +10.0 ps (func, SS, input port `fctx_valid` to `u_fctx` `word_count`) | +17.3 ps (func, SS, `u_unit1` `average_half` to a lane's `stage1_shift`) |
-| Hold, both modes, SS, TT and FF, routed | 0 ps | +6.0 ps (shift, FF, input port `e3_actx_wr_data[35]` to `u_actx` `write_data`; func +6.1 ps; `axi_bready` to `axi_bvalid` +6.2 ps) | **-0.65 ps, missed** (shift, FF, input port `axi_bready` to `axi_bvalid`); func +9.9 ps | +7.7 ps (shift, FF, input port `e3_actx_wr_data[76]`; func +8.7 ps) |
+| Hold, both modes, SS, TT and FF, routed | 0 ps | +5.0 ps (func, FF, input port `e3_actx_wr_data[35]` to `u_actx` `write_data`; shift +5.8 ps; `axi_bready` to `axi_bvalid` +6.0 ps) | **-0.65 ps, missed** (shift, FF, input port `axi_bready` to `axi_bvalid`); func +9.9 ps | +7.7 ps (shift, FF, input port `e3_actx_wr_data[76]`; func +8.7 ps) |
 | Hold at the RAM inputs, FF | 20 ps (goal of 1.1) | +23.5 ps | +24.4 ps | **+18.8 ps, goal missed** |
 | Hold buffers in the final database | 7,000 (goal of 1.1) | 6,604 | 6,487 | 6,766 |
 | Core clock insertion, SS | 350 ps | 313.6 ps | 317.9 ps | 321.5 ps |
-| Control clock insertion, SS | 420 ps | 280.2 ps | 285.9 ps | 266.0 ps |
+| Control clock insertion, SS | 420 ps | 280.1 ps | 285.9 ps | 266.0 ps |
 | Skew, core and control, SS, TT, FF | 80 ps | 67.0 ps (core, SS, RAM pins included), 10.5 ps (control, SS) | 70.4 ps (core, SS, RAM pins included), 11.0 ps (control, SS) | 72.7 ps (core, SS, RAM pins included), 14.1 ps (control, SS) |
 | Static IR drop per rail | 2% | 1.11% VDD, 1.07% VSS | 1.11% VDD, 1.06% VSS | 0.89% VDD, 0.92% VSS |
 | DRC | no marker beyond a stock block's | none | none | none |
@@ -115,20 +112,21 @@ RTL, the testbench, the constraints and the clock tree stage are release
   the rerouted block reads at most 43.3 ps at a clock pin (a RAM's) in the
   flow and 35.9 ps over the registers at sign-off.
 - `signoff/pending` is empty. Hold in shift mode at FF, -0.65 ps on
-  `axi_bready` to `axi_bvalid` in release 1.5's run, reads +6.2 ps in this
+  `axi_bready` to `axi_bvalid` in release 1.5's run, reads +6.0 ps in this
   layout, so its row was removed.
 - `scripts/count_cells.tcl` takes the resizer's names also without a number
   (an instance named `split`), and counts the clock cells of the repair after
   routing (`eco_ram_clock_`, `eco_clock_slew_`) as clock tree.
 
-The run at adac99e (runs/signoff_release_1_6.rst) laid the block out as the
-development run had, line for line: 55,212 synthesized cells, 0 routing
-violations, the one leaf buffer moved, and 43.3 ps at the worst clock pin
-after the route. `signoff run` ended in `SIGNOFF PASS`, 28 passed; its
-`lock` check was not applicable in a clone with no lock beside it. The
-own checks passed 12 of 13: `count-cells` found an instance named `split`
-in no class, which 3801ba8 mends. The gate-level run took 3,082 s of the
-command's time, and the whole run 7,600 s.
+The release run at 3801ba8 (runs/signoff_release_1_6.rst) laid the block out
+as the development run had: 55,212 synthesized cells, 0 routing violations,
+the one leaf buffer moved, and 43.3 ps at the worst clock pin after the
+route. `signoff run` ended in `SIGNOFF PASS`, 28 passed; its `lock` check
+was not applicable in a clone with no lock beside it. The own checks passed
+13 of 13, the hand-off read-backs among them. The gate-level run took
+3,300 s of the command's time, and the whole run 8,032 s. A first run, at
+adac99e, had also ended in `SIGNOFF PASS`, but its `count-cells` failed on
+an instance named `split`, which 3801ba8 mends.
 
 The new layout changes every hand-off file (doc/integration.rst, Release
 1.6).
@@ -136,7 +134,7 @@ The new layout changes every hand-off file (doc/integration.rst, Release
 Open in release 1.6:
 
 - The flow's repair still does not time the shift-mode paths from the data
-  inputs into the control registers. Their hold (+6.2 ps at FF at the worst)
+  inputs into the control registers. Their hold (+6.0 ps at FF at the worst)
   rests on the control tree as built.
 - The clock-pin slew repair works on the routed block only: the tree stage
   can still leave a leaf buffer across a RAM from its loads. Only its move
@@ -204,7 +202,7 @@ Open in release 1.5:
 
 - Hold in shift mode at FF misses by 0.65 ps on `axi_bready` to `axi_bvalid`
   (`mds:slack:hold/shift/FF` in release 1.5's `signoff/pending`; release 1.6
-  reads +6.2 ps there). The flow's repair does not
+  reads +6.0 ps there). The flow's repair does not
   time the shift-mode paths from the data inputs into the control registers,
   because in the flow's constraints the shift clock stops at the control
   clock gate, so their hold rests on the control tree's arrival. A second
@@ -552,7 +550,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` needs the Debian package
 | `make route`, `make gds` | Clock tree, repair, routing, repair after routing, fill, final netlist and GDS. |
 | `make views`, `make check-views` | The abstract and the timing models of each corner, and their read-back. |
 | `make handoff`, `make check-handoff` | The hand-off set, and its read-back with flat timing at each corner. |
-| `make signoff` | The stages to GDS, the hand-off set, the sign-off command and the own checks on the final database. The first run of release 1.6, at adac99e, took 7,600 s on 8 threads (runs/signoff_release_1_6.rst), and the release run of 1.5 9,100 s, partly beside another run (runs/signoff_release_1_5.rst), and that of 1.4 8,890 s. In each, the sign-off command's gate-level run of `test=worst`'s 3.4 million cycles took about an hour. Release 1.3's took 5,164 s. Earlier release runs took from 4,965 to 12,162 s for the same stages, depending on the machine, and release 1.2's, which also built its ECO, 17,300 s. It needs up to 30 GB of memory during the repair after routing and 14 GB in each route. |
+| `make signoff` | The stages to GDS, the hand-off set, the sign-off command and the own checks on the final database. The release run of 1.6, at 3801ba8, took 8,032 s on 8 threads and its first run, at adac99e, 7,600 s (runs/signoff_release_1_6.rst); the release run of 1.5 took 9,100 s, partly beside another run (runs/signoff_release_1_5.rst), and that of 1.4 8,890 s. In each, the sign-off command's gate-level run of `test=worst`'s 3.4 million cycles took about an hour. Release 1.3's took 5,164 s. Earlier release runs took from 4,965 to 12,162 s for the same stages, depending on the machine, and release 1.2's, which also built its ECO, 17,300 s. It needs up to 30 GB of memory during the repair after routing and 14 GB in each route. |
 | `make report-scan-enable` | The slack of `scan_en` on the flow's constraints at SS and FF, which no sign-off mode times. |
 | `make check-cells`, `make count-cells`, `make check-clocks`, `make scan-shift` | Own checks: banned cells and SLVT share, cell count by class, insertion delay and skew, scan shift. |
 
